@@ -31,5 +31,11 @@ ci-flow: place check-floorplan
 
 ci: ci-function ci-flow
 
+# SIGN-OFF
+# From a clean checkout this rebuilds every stage to the ECO's GDS, runs the
+# own checks and then the whole sign-off.
+signoff: eco views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
+	signoff run $(CONFIG)
+
 clean:
 	rm -rf build/*

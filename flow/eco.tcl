@@ -1,6 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 source $flow_dir/corners.tcl
 read_db $::env(FLOW_WORK)/final.odb

@@ -1,6 +1,6 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 source $flow_dir/corners.tcl
 read_db $::env(FLOW_WORK)/cts.odb
@@ -63,6 +63,7 @@ report_tns
 # DETAILED ROUTE
 detailed_route -output_drc $::env(FLOW_WORK)/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
+write_db $::env(FLOW_WORK)/route_first.odb
 
 # The repair places each diode legally beside its gate, and the router then
 # takes the repaired nets again.

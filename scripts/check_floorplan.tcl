@@ -1,5 +1,7 @@
 source flow/settings.tcl
-read_db $::env(FLOW_WORK)/place.odb
+set view [expr {[info exists ::env(CHECK_VIEW)] ? $::env(CHECK_VIEW) : "place"}]
+read_db $::env(FLOW_WORK)/$view.odb
+puts "check_floorplan: $view.odb"
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -200,6 +202,33 @@ foreach net [$block getNets] {
     }
 }
 judge "supply wiring" {$high_shapes == 0} "$high_shapes shapes above TopMetal1"
+
+# Signal wires are only judged once the database is routed.
+set routed 0
+set stray_shapes 0
+set allowed {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr routed
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
+        if {[[$shape getTechLayer] getName] ni $allowed} {
+            incr stray_shapes
+        }
+    }
+}
+if {$routed > 0} {
+    judge "signal wiring" {$stray_shapes == 0} "$routed routed nets, $stray_shapes wire shapes outside Metal2 to TopMetal1"
+} else {
+    puts "INFO signal wiring not judged, $view.odb has no routed net"
+}
 
 set supply_pins 0
 set wrong_supply 0

@@ -1,7 +1,8 @@
 set insertion_limit 2.7
 set skew_limit 0.6
-set database $::env(FLOW_WORK)/final.odb
-set parasitics $::env(FLOW_WORK)/final.spef
+set view [expr {[info exists ::env(CHECK_VIEW)] ? $::env(CHECK_VIEW) : "final"}]
+set database $::env(FLOW_WORK)/$view.odb
+set parasitics $::env(FLOW_WORK)/$view.spef
 
 foreach file [list $database $parasitics] {
     if {![file exists $file]} {

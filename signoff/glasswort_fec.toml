@@ -1,11 +1,11 @@
-include = "signoff/glasswort_fec.limits.toml"
+include = ["signoff/glasswort_fec.limits.toml", "signoff/glasswort_fec.power.toml"]
 design = "design.json"
 patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+odb = "build/flow/eco.odb"
+gds = "build/flow/eco.gds"
 
 # MODES
 [[mode]]
@@ -50,6 +50,11 @@ reason = "scan chains are stitched after placement, and scan_out is tied low in 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "registers are word aligned, and no register has a writable bit above bit 10"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7_0", "scan_lockup_7_1"]
+reason = "lockup latches of scan chain 7, where it passes between pclk and dec_clk registers"
 
 # CROSSINGS
 [[crossing]]
