@@ -2,7 +2,19 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 set_thread_count 8
 
-source $flow_dir/corners.tcl
+# CORNERS
+# Sign-off times hold at the typical corner too, which the earlier stages
+# leave out, so the ECO loads all three.
+define_corners slow typ fast
+set cell_libraries $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+foreach corner {slow typ fast} cells {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C} srams {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C} {
+    read_liberty -corner $corner $cell_libraries/sg13g2_stdcell_$cells.lib
+    foreach macro {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+        read_liberty -corner $corner $sram_libraries/${macro}_$srams.lib
+    }
+}
+
 read_db $::env(FLOW_WORK)/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -13,14 +25,10 @@ set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off's own extraction is used when a sign-off run has left it, so
-# that the repair sees the slack that sign-off saw.
-set signoff_parasitics build/signoff/glasswort_fec/parasitics
-foreach corner {slow fast} {
-    set found [glob -nocomplain $signoff_parasitics/*$corner*.spef]
-    set parasitics [expr {[llength $found] == 1 ? [lindex $found 0] : "$::env(FLOW_WORK)/final.spef"}]
-    puts "eco: $corner corner from $parasitics"
-    read_spef -corner $corner $parasitics
+# The final stage's extraction serves every corner. Sign-off scales the
+# capacitance by 0.88 at the fast corner, which the hold margin covers.
+foreach corner {slow typ fast} {
+    read_spef -corner $corner $::env(FLOW_WORK)/final.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -34,10 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Unchanged cells are locked while the rows are legalized, so that only

@@ -6,7 +6,8 @@ One row per run that decided something. Slacks are at the slow corner
 func mode. Placement figures use ideal clocks and placement parasitics. Area
 is standard-cell area after scan replacement. Each run has a record beside
 this table. The route_d16 slacks rest on global-route parasitics, and its DRC
-count is the router's own markers.
+count is the router's own markers. The signoff_d16 figures are sign-off's
+own, over all three corners, with cell area as placed after routing.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -15,6 +16,7 @@ place_d16             6a039f3  placement +0.166   0       n/a    n/a      n/a   
 place_d12             5b63ddd  placement +0.266   0       n/a    n/a      n/a   1,035,092
 cts_d12               9f2885b  clock     -0.12    -0.39   +0.10  n/a      n/a   n/a
 route_d16             fa2e03b  route     -0.00    -0.00   +0.10  n/a      0     n/a
+signoff_d16           fa2e03b  sign-off  +0.210   0       -0.082 n/a      0     1,257,321
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):
