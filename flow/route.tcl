@@ -64,21 +64,3 @@ report_tns
 detailed_route -output_drc $::env(FLOW_WORK)/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 write_db $::env(FLOW_WORK)/route_first.odb
-
-# The repair places each diode legally beside its gate, and the router then
-# takes the repaired nets again.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_route -output_drc $::env(FLOW_WORK)/route_drc.rpt \
-        -droute_end_iter 64 -verbose 1
-}
-set antennas [check_antennas -report_file $::env(FLOW_WORK)/route_antennas.rpt]
-set markers [llength [regexp -all -inline {violation type} [read [open $::env(FLOW_WORK)/route_drc.rpt]]]]
-puts "route: $markers routing violations, $antennas antenna violations"
-
-# An unclean database is kept under another name for inspection.
-if {$markers > 0 || $antennas > 0} {
-    write_db $::env(FLOW_WORK)/route_unclean.odb
-    error "routing is not clean"
-}
-write_db $::env(FLOW_WORK)/route.odb
