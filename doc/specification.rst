@@ -471,13 +471,15 @@ between the upper banks, plus halos.
 Synthesis gives 66,540 cells at D = 12 (run place_d12). The RS decoder is
 about 21,500 of them, against 9,000 planned, and the add-compare-select array
 with its best-state tree about 10,800 against 7,000. After scan replacement
-the 7,645 flip-flops and the rest come to 1,035,092 um2. At 46 %
-utilization, counted on that netlist together with the macros, the core is
-(1,035,092 + 437,806) / 0.46 = 3.20 mm2, which the floorplan stage snaps to
-2,040.96 um x 1,568.70 um inside a 2,056.32 um x 1,583.82 um die (1.298:1).
-The macro rows then leave a 392 um gap between the survivor banks and a
-472 um gap between the two north macros, well above the 40 um and 125 um
-that the floorplan needs.
+the 7,645 flip-flops and the rest come to 1,034,665 um2 in run signoff_d12
+(place_d12 had 1,035,092 um2, before the codeword word assembly was
+rewritten by lane in edd6d35). At 46 % utilization, counted on that netlist
+together with the macros, the core is (1,034,665 + 437,806) / 0.46 =
+3.20 mm2, which the floorplan stage snaps to 2,040.48 um x 1,568.70 um
+inside a 2,055.84 um x 1,583.82 um die (1.298:1). This outline is fixed from
+the RTL freeze on. The macro rows then leave a 391.5 um gap between the
+survivor banks and a 471.5 um gap between the two north macros, well above
+the 40 um and 125 um that the floorplan needs.
 
 Timing at the slow corner (1.08 V, 125 C, 5 % derate, 0.22 ns setup
 uncertainty), period 7.518 ns:

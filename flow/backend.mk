@@ -19,13 +19,9 @@ $(FLOW_WORK)/cts.odb: $(FLOW_WORK)/stitch.odb $(call stamp,flow/cts.tcl $(BACKEN
 
 route: $(FLOW_WORK)/route.odb
 
-$(FLOW_WORK)/route_first.odb: $(FLOW_WORK)/cts.odb $(call stamp,flow/route.tcl $(BACKEND_COMMON))
+$(FLOW_WORK)/route.odb: $(FLOW_WORK)/cts.odb $(call stamp,flow/route.tcl $(BACKEND_COMMON))
 	$(BACKEND_RUN) flow/route.tcl > $(FLOW_WORK)/route.log 2>&1 \
 	    || (tail -20 $(FLOW_WORK)/route.log; exit 1)
-
-$(FLOW_WORK)/route.odb: $(FLOW_WORK)/route_first.odb $(call stamp,flow/route_finish.tcl $(BACKEND_COMMON))
-	$(BACKEND_RUN) flow/route_finish.tcl > $(FLOW_WORK)/route_finish.log 2>&1 \
-	    || (tail -20 $(FLOW_WORK)/route_finish.log; exit 1)
 
 fill: $(FLOW_WORK)/fill.odb
 

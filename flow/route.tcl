@@ -61,6 +61,9 @@ report_worst_slack -min
 report_tns
 
 # DETAILED ROUTE
+# Antenna repair and any marker left after the iterations are the ECO
+# stage's, which routes again in any case. Each further detailed route here
+# would repeat every iteration over a marker that none of them clears.
 detailed_route -output_drc $::env(FLOW_WORK)/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
-write_db $::env(FLOW_WORK)/route_first.odb
+write_db $::env(FLOW_WORK)/route.odb
