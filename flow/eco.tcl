@@ -90,6 +90,43 @@ global_route -end_incremental
 puts "eco: [dict size $touched] nets touched"
 
 # ROUTE THE TOUCHED NETS
+# The router can stop with DRT-1231 at a pin beside the new cells, on a net
+# that the repair did not touch. Those nets lose their wires too, and the
+# route is run again. The pins are named only in this stage's log.
+proc route_eco {report} {
+    set block [ord::get_db_block]
+    for {set attempt 0} {$attempt < 4} {incr attempt} {
+        if {![catch {detailed_route -output_drc $report -droute_end_iter 24 -verbose 1} message]} {
+            return
+        }
+        if {![string match "*DRT-1231*" $message]} {
+            error $message
+        }
+        flush stdout
+        set log [open $::env(FLOW_WORK)/eco.log]
+        set text [read $log]
+        close $log
+        set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+        if {[llength $pins] == 0} {
+            error "eco: DRT-1231 without a pin in the log"
+        }
+        foreach line $pins {
+            set pin [string map {\\ ""} [lindex $line 1]]
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "eco: no instance for $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "eco: route attempt [expr {$attempt + 1}] stopped at [llength $pins] pins without access, their nets are routed again"
+    }
+    error "eco: the route stopped at pins without access four times"
+}
+
 # The route stage's markers and antenna violations are taken here too, so
 # the router runs whenever any of the three is left.
 set report [open $::env(FLOW_WORK)/route_drc.rpt]
@@ -102,7 +139,7 @@ if {[dict size $touched] > 0 || $route_markers > 0 || $route_antennas > 0} {
         if {[check_antennas] > 0} {
             repair_antennas sg13g2_antennanp -ratio_margin 10
         }
-        detailed_route -output_drc $::env(FLOW_WORK)/eco_drc.rpt -droute_end_iter 24 -verbose 1
+        route_eco $::env(FLOW_WORK)/eco_drc.rpt
     }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
