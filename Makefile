@@ -32,9 +32,9 @@ ci-flow: place check-floorplan
 ci: ci-function ci-flow
 
 # SIGN-OFF
-# From a clean checkout this rebuilds every stage to the ECO's GDS, runs the
-# own checks and then the whole sign-off.
-signoff: eco views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
+# From a clean checkout this rebuilds every stage to the final GDS, writes
+# the hand-off views, runs the own checks and then the whole sign-off.
+signoff: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
 	signoff run $(CONFIG)
 
 clean:

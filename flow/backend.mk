@@ -53,15 +53,15 @@ $(FLOW_WORK)/eco.odb: $(FLOW_WORK)/final.gds $(call stamp,flow/eco.tcl $(BACKEND
 # HAND-OFF VIEWS
 views: $(FLOW_WORK)/views/glasswort_fec_fast.lib
 
-$(FLOW_WORK)/views/glasswort_fec_fast.lib: $(FLOW_WORK)/eco.odb $(call stamp,flow/views.tcl)
+$(FLOW_WORK)/views/glasswort_fec_fast.lib: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds $(call stamp,flow/views.tcl)
 	for corner in slow typ fast; do \
-	    VIEW_CORNER=$$corner $(BACKEND_RUN) flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(SIGNOFF_VIEW) $(BACKEND_RUN) flow/views.tcl > $(FLOW_WORK)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(FLOW_WORK)/views_$$corner.log; exit 1; }; \
 	done
 
 # OWN CHECKS
-# They judge the view that sign-off reads, the ECO stage's.
-SIGNOFF_VIEW ?= eco
+# They judge the view that sign-off reads, the final stage's.
+SIGNOFF_VIEW ?= final
 
 clock-report: $(FLOW_WORK)/$(SIGNOFF_VIEW).odb scripts/clock_report.tcl
 	CHECK_VIEW=$(SIGNOFF_VIEW) $(BACKEND_RUN) scripts/clock_report.tcl

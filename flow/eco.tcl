@@ -111,7 +111,8 @@ proc route_eco {report} {
             error "eco: DRT-1231 without a pin in the log"
         }
         foreach line $pins {
-            set pin [string map {\\ ""} [lindex $line 1]]
+            # The log gives the database's names, brackets escaped.
+            set pin [lindex [split $line " "] 1]
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
             if {$inst eq "NULL"} {

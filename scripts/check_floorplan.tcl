@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } else {
+    } elseif {![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
         set placed_area [expr {$placed_area + $area}]
     }
 }
@@ -50,7 +50,7 @@ if {$property eq "NULL"} {
     set starting [expr {100.0 * ([$property getValue] + $macro_area) / $core_area}]
     judge "starting utilization" {abs($starting - 46.0) <= 0.5} [format "%.2f %% after scan replacement, target 46 %%" $starting]
 }
-puts [format "INFO placed utilization %.2f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+puts [format "INFO placed utilization %.2f %% (cells without fill %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $placed_area $macro_area $core_area]
 
 # OUTLINE
@@ -203,29 +203,36 @@ foreach net [$block getNets] {
 }
 judge "supply wiring" {$high_shapes == 0} "$high_shapes shapes above TopMetal1"
 
-# Signal wires are only judged once the database is routed.
+# Signal wires are only judged once the database is routed. A segment is
+# counted on the layer of the point that ends it.
 set routed 0
 set stray_shapes 0
 set allowed {Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
     incr routed
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin [$net getWire]
-    set shape [odb::dbShape]
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            continue
-        }
-        if {[[$shape getTechLayer] getName] ni $allowed} {
-            incr stray_shapes
+    $decoder begin [$net getWire]
+    set previous ""
+    while {[set operation [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$operation == $odb::dbWireDecoder_PATH} {
+            set previous ""
+        } elseif {$operation == $odb::dbWireDecoder_POINT || $operation == $odb::dbWireDecoder_POINT_EXT} {
+            set layer [[$decoder getLayer] getName]
+            if {$previous ne "" && $layer ni $allowed} {
+                incr stray_shapes
+            }
+            set previous $layer
+        } elseif {$operation in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+            set previous joined
         }
     }
 }
 if {$routed > 0} {
-    judge "signal wiring" {$stray_shapes == 0} "$routed routed nets, $stray_shapes wire shapes outside Metal2 to TopMetal1"
+    judge "signal wiring" {$stray_shapes == 0} "$routed routed nets, $stray_shapes wire segments outside Metal2 to TopMetal1"
 } else {
     puts "INFO signal wiring not judged, $view.odb has no routed net"
 }
