@@ -1,6 +1,7 @@
 PYTHON_EXE   ?= python3
 BACKEND_RUN   = FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 8
 BACKEND_COMMON = flow/settings.tcl flow/corners.tcl constraints/func.sdc
+SIGNOFF_VIEW  ?= final
 
 .PHONY: stitch cts route fill final gds eco views clock-report layout-check scan-flush reset-x-check backend-checks power-sources
 
@@ -60,8 +61,7 @@ $(FLOW_WORK)/views/glasswort_fec_fast.lib: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds $(ca
 	done
 
 # OWN CHECKS
-# They judge the view that sign-off reads, the final stage's.
-SIGNOFF_VIEW ?= final
+# They judge the view that sign-off reads.
 
 clock-report: $(FLOW_WORK)/$(SIGNOFF_VIEW).odb scripts/clock_report.tcl
 	CHECK_VIEW=$(SIGNOFF_VIEW) $(BACKEND_RUN) scripts/clock_report.tcl
