@@ -6,8 +6,10 @@ One row per run that decided something. Slacks are at the slow corner
 func mode. Placement figures use ideal clocks and placement parasitics. Area
 is standard-cell area after scan replacement. Each run has a record beside
 this table. The route_d16 slacks rest on global-route parasitics, and its DRC
-count is the router's own markers. The signoff_d16 figures are sign-off's
-own, over all three corners, with cell area as placed after routing.
+count is the router's own markers. The signoff_d16 and signoff_d12 figures
+are sign-off's own, over all three corners, with cell area as placed after
+routing, and their DRC count is the KLayout deck's. The route_d12 slacks are
+from the repair on global routes, and its DRC count is the router's markers.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -17,6 +19,8 @@ place_d12             5b63ddd  placement +0.266   0       n/a    n/a      n/a   
 cts_d12               9f2885b  clock     -0.12    -0.39   +0.10  n/a      n/a   n/a
 route_d16             fa2e03b  route     -0.00    -0.00   +0.10  n/a      0     n/a
 signoff_d16           fa2e03b  sign-off  +0.210   0       -0.082 n/a      0     1,257,321
+route_d12             51c19c5  route     -0.05    -0.05   +0.08  0        3     n/a
+signoff_d12           5a4b354  sign-off  +0.056   0       -0.065 0        4     1,195,878
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):
