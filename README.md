@@ -97,8 +97,9 @@ SRAM clock pin, slow corner, the flow's extraction), `scan-flush` (a pattern
 through each of the eight chains of the final netlist) and `reset-x-check`
 (a four-state Icarus simulation of the final netlist in which no control
 output may be unknown after reset). Each has been seen to fail on a bad
-input. A whole run takes about 5 hours from a clean checkout on 8 threads,
-most of it in detailed routing and the KLayout deck.
+input. `make signoff` has not been timed from a clean checkout. In run
+signoff_d12 the detailed route took 112 minutes on 8 threads and the
+sign-off run 100 minutes with 6 jobs, most of it in the KLayout deck.
 
 Stages are redone when an input's content changes, not its date. `make eco`
 is the ECO stage on the final database (repair at the slow, typical and fast
