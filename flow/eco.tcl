@@ -128,19 +128,25 @@ proc route_eco {report} {
     error "eco: the route stopped at pins without access four times"
 }
 
+proc marker_count {report} {
+    set file [open $report]
+    set count [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+    return $count
+}
+
 # The route stage's markers and antenna violations are taken here too, so
 # the router runs whenever any of the three is left.
-set report [open $::env(FLOW_WORK)/route_drc.rpt]
-set route_markers [llength [regexp -all -inline {violation type} [read $report]]]
-close $report
-set route_antennas [check_antennas]
-puts "eco: $route_markers markers and $route_antennas antenna violations from the route stage"
-if {[dict size $touched] > 0 || $route_markers > 0 || $route_antennas > 0} {
-    for {set round 0} {$round < 4 && ($round == 0 || [check_antennas] > 0)} {incr round} {
-        if {[check_antennas] > 0} {
+set route_markers [marker_count $::env(FLOW_WORK)/route_drc.rpt]
+set antennas [check_antennas]
+puts "eco: $route_markers markers and $antennas antenna violations from the route stage"
+if {[dict size $touched] > 0 || $route_markers > 0 || $antennas > 0} {
+    for {set round 0} {$round < 4 && ($round == 0 || $antennas > 0)} {incr round} {
+        if {$antennas > 0} {
             repair_antennas sg13g2_antennanp -ratio_margin 10
         }
         route_eco $::env(FLOW_WORK)/eco_drc.rpt
+        set antennas [check_antennas]
     }
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -155,7 +161,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 set antennas [check_antennas -report_file $::env(FLOW_WORK)/eco_antennas.rpt]
 set markers 0
 if {[file exists $::env(FLOW_WORK)/eco_drc.rpt]} {
-    set markers [llength [regexp -all -inline {violation type} [read [open $::env(FLOW_WORK)/eco_drc.rpt]]]]
+    set markers [marker_count $::env(FLOW_WORK)/eco_drc.rpt]
 }
 puts "eco: $markers routing violations, $antennas antenna violations"
 if {$markers > 0 || $antennas > 0} {

@@ -209,6 +209,8 @@ set routed 0
 set stray_shapes 0
 set allowed {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set decoder [odb::dbWireDecoder]
+set joining [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+    $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
@@ -225,8 +227,7 @@ foreach net [$block getNets] {
                 incr stray_shapes
             }
             set previous $layer
-        } elseif {$operation in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
-                $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        } elseif {$operation in $joining} {
             set previous joined
         }
     }
