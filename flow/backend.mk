@@ -3,7 +3,7 @@ BACKEND_RUN   = FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) openroad -exit -no
 BACKEND_COMMON = flow/settings.tcl flow/corners.tcl constraints/func.sdc
 SIGNOFF_VIEW  ?= eco
 
-.PHONY: stitch cts route fill final gds eco views clock-report layout-check scan-flush reset-x-check backend-checks power-sources
+.PHONY: stitch cts route fill final gds eco views clock-report layout-check scan-flush reset-x-check views-check backend-checks power-sources
 
 # STAGES AFTER PLACEMENT
 stitch: $(FLOW_WORK)/stitch.odb
@@ -78,7 +78,11 @@ scan-flush: $(FLOW_WORK)/$(SIGNOFF_VIEW).odb scripts/scan_flush
 reset-x-check: $(FLOW_WORK)/$(SIGNOFF_VIEW).odb scripts/reset_x_check
 	scripts/reset_x_check $(FLOW_WORK)/$(SIGNOFF_VIEW).v --work $(FLOW_WORK)/reset_x_check
 
-backend-checks: layout-check clock-report scan-flush reset-x-check
+views-check: views scripts/views_check.tcl
+	CHECK_VIEW=$(SIGNOFF_VIEW) CHECK_WORK=$(FLOW_WORK)/views_check FLOW_WORK=$(FLOW_WORK) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads 4 scripts/views_check.tcl
+
+backend-checks: layout-check clock-report scan-flush reset-x-check views-check
 
 # FEED POINTS FOR THE DROP ANALYSIS
 power-sources: $(FLOW_WORK)/pdn.odb scripts/power_sources.tcl
