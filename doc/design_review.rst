@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and a second time later against the same two
-documents. Each row below is a fault that they could show with a concrete
-case. The fixes are in the specification and in ``interface.rst``. The last
-column names the bench run (``+test=NAME`` in ``tb/glasswort_fec_tb.sv``),
-with the case from ``tests/cases`` where the run loads more than one, or the
-flow step that covers the case. A run marked "skew" is the same run under
+The plan of glasswort_fec was reviewed twice by readers who had only the
+requirements and the plan, once before design work and once later. Each row
+below is a fault that the reviewers could show with a concrete case. The fixes
+are in the specification and in ``interface.rst``. The last column names the
+bench run that covers the case (``+test=NAME`` in ``tb/glasswort_fec_tb.sv``),
+with the case from ``tests/cases`` where the run loads more than one, or else
+the flow step. A run marked "skew" is the same run under
 ``tb/glasswort_fec_skew_tb.sv``, which gives each change at a synchronizer
 input a random extra cycle. Only there can two synchronizers that see one
 reset deliver it a cycle apart.
@@ -65,10 +65,10 @@ R10  The TS port carries 188 of 204 bytes, so      medium   The figure counts ac
                                                             codeword completes.
 ==== ============================================= ======== ============================================= ====================
 
-Also noted: the fifth trial (16 erasures) is always taken, because no
-redundancy is left to reject it, so ts_error needs MAX_TRIALS below 5 (run
-``trials4``). The clock insertion delay from the southwest entry was
-estimated at 2.4 to 2.5 ns, close to the 2.7 ns limit.
+The first review also found that the fifth trial (16 erasures) is always
+taken, because no redundancy is left to reject it. ts_error therefore needs
+MAX_TRIALS below 5 (run ``trials4``). It estimated the clock insertion delay
+from the southwest entry at 2.4 to 2.5 ns, close to the 2.7 ns limit.
 
 Second review
 -------------
@@ -91,7 +91,7 @@ S3   At boot, with presetn released first, writes  high     Writes to CTRL, SYNC
      OKAY and lost, so the decoder never starts.            side reports it is ready (STATUS.DEC_READY).
 S4   A transfer whose setup phase falls inside the high     prdata and pslverr are also loaded in the     resets
      reset synchronizer's delay completes without           access phase while pready is low, and a
-     being decoded: the write is lost and a read            write is performed when psel, penable and
+     being decoded. The write is lost, and a read           write is performed when psel, penable and
      returns the reset value of prdata.                     pready are all 1.
 S5   The plan gives two schemes for the            medium   Only the dec_clk registers changed by write    registers
      configuration crossing (held pclk data, or             events remain. A write made while enabled is

@@ -42,11 +42,12 @@ scan_out        out   8     southwest  see note          chain outputs, 0 in fun
 =============== ===== ===== ========== ======== ======== =====================================
 
 Both resets are asserted asynchronously and released inside the block. The
-"in reset" column gives the value while the reset of that clock's domain is
-asserted. Every functional output comes from a register, and sym_i, sym_q and
-sym_valid are registered at the pins. Scan chains 0 to 6 shift on dec_clk and
-chain 7 on pclk, so scan_in[7] and scan_out[7] belong to pclk and the others
-to dec_clk. scan_out is ANDed with scan_en and reads 0 in the func mode.
+"in reset" column gives the value while the reset of the domain of that clock
+is asserted. Every functional output comes from a register, and sym_i, sym_q
+and sym_valid are registered at the pins. Scan chains 0 to 6 shift on dec_clk
+and chain 7 on pclk, so scan_in[7] and scan_out[7] belong to pclk and the
+others to dec_clk. scan_out is ANDed with scan_en and reads 0 in the func
+mode.
 
 Symbol input
 ------------
@@ -90,8 +91,8 @@ peak (rate 1/2, every cycle)   1,632       4,896
 ============================== =========== =====================
 
 No symbol, byte or packet is lost by such a stall or a longer one. A
-demodulator that cannot hold its symbols while sym_ready is 0 loses them on
-its own side.
+demodulator that cannot hold its symbols while sym_ready is 0 loses them
+before they reach the block.
 
 APB
 ---
@@ -104,7 +105,7 @@ before an edge, and then stays 1.
 apb_prdata and apb_pslverr are registers. They are loaded from the address in
 every cycle in which apb_psel is 1 and the transfer is not completing, which
 is the setup phase and any access cycle with apb_pready still 0. A read
-therefore returns the register's value in the cycle before the completing
+therefore returns the value of the register in the cycle before the completing
 cycle. A write takes effect once, at the edge that ends the completing cycle
 (apb_psel, apb_penable and apb_pready all 1), and only when apb_pslverr is 0.
 apb_prdata is 0 for a write and for an error.
@@ -146,16 +147,16 @@ offset name          access reset      fields
 ====== ============= ====== ========== ===========================================
 
 The fields of CTRL and SYNC_CFG, and the values that act as others (RATE 5 to
-7, a PHASE beyond the rate's cycle, MAX_TRIALS 0, 6 and 7, LOCK_COUNT below 3,
-LOSS_COUNT 0), are defined in the specification.
+7, a PHASE beyond the cycle of the rate, MAX_TRIALS 0, 6 and 7, LOCK_COUNT
+below 3, LOSS_COUNT 0), are defined in the specification.
 
 Configuration
 ~~~~~~~~~~~~~
 
 The configuration is held in dec_clk registers. A write to CTRL or SYNC_CFG
 sends the pair to the decoder as one event, made of the value written and the
-other register's read value. Pairs reach the decoder in the order of their
-writes.
+value read from the other register. Pairs reach the decoder in the order of
+their writes.
 
 - While the decoder is disabled, it takes every pair it receives, so the
   pair that sets ENABLE is the configuration it starts with.
@@ -175,10 +176,10 @@ interrupt is raised.
 CTRL and SYNC_CFG read back the pair last sent. Until the first write after
 presetn, or after STATUS.DEC_READY was last 0, they read their reset values.
 After presetn alone the decoder keeps its configuration, which can differ from
-what they read (STATUS.RUNNING and SYNC_INFO show the decoder's state). Note
-that a write to SYNC_CFG alone then sends CTRL's reset value, whose ENABLE is
-0, and so stops the decoder. Software that keeps the decoder running writes
-CTRL first.
+what they read (STATUS.RUNNING and SYNC_INFO show the state of the decoder).
+Note that a write to SYNC_CFG alone then sends CTRL's reset value, whose
+ENABLE is 0, and so stops the decoder. Software that keeps the decoder running
+writes CTRL first.
 
 Status, counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +190,8 @@ synchronizer outputs that no reset of the APB side touches.
 - DEC_READY is 1 while the decoder side is out of reset and takes events. It
   falls two or three pclk cycles after dec_rst_n is asserted, and rises again
   a few pclk cycles after the release.
-- RUNNING and LOCKED are the decoder's enable and lock, each through a
-  two-flop synchronizer.
+- RUNNING and LOCKED are the enable and the lock of the decoder, each
+  through a two-flop synchronizer.
 - SNAPSHOT_BUSY is 1 from an accepted SNAPSHOT write until the snapshot has
   arrived or DEC_READY falls.
 
@@ -198,9 +199,9 @@ The counters are 32-bit dec_clk registers that wrap. Only dec_rst_n clears
 them. TRIAL0 to TRIAL4 and CORRECTED count when a codeword is decoded (an
 uncorrectable codeword adds nothing to them), and PACKETS and UNCORRECTED
 count when the last byte of a packet leaves on ts. SYNC_LOSSES counts every
-loss of lock, and SYNC_INFO is the sync search's live state.
+loss of lock, and SYNC_INFO is the live state of the sync search.
 
-A SNAPSHOT write captures every counter and SYNC_INFO in one dec_clk cycle
+A SNAPSHOT write captures all counters and SYNC_INFO in one dec_clk cycle
 and copies them into the registers at 0x020 to 0x044, which keep those values
 until the next snapshot. The copies change at the pclk edge at which
 SNAPSHOT_BUSY falls and SNAPSHOT_DONE is set. A SNAPSHOT write while

@@ -21,20 +21,20 @@ of the standard and section 4 for depuncturing, frame sync with the 180 degree
 ambiguity, and derandomization.
 
 The ports, registers and the behaviour at resets and conflicting requests are
-in ``interface.rst``. The Python model in ``model/`` implements every rule
+in ``interface.rst``. The Python model in ``model/`` implements each rule
 below and is the reference for the testbench. The model and the RTL share one
 parameter, ``EXCHANGE_DEPTH`` (D below), which is 12. D was set at the
 first synthesis to the value in 12 to 24 whose cell count comes nearest
-33,000. The block mapped to 69,459 cells at D = 16 (run place_d16), so the
-lowest accepted depth comes nearest, and D = 12 gave 66,540 cells (run
-place_d12).
+33,000. The block mapped to 69,459 cells at D = 16 (run place_d16). The
+lowest accepted depth therefore comes nearest, and D = 12 gave 66,540 cells
+(run place_d12).
 
 Function
 --------
 
 We number trellis steps from 0, the first step after the decoder is enabled.
-Every rule below is stated per step or per byte, never per clock cycle, so the
-function does not depend on when symbols arrive.
+The rules below are stated per step or per byte rather than per clock cycle.
+The function therefore does not depend on when symbols arrive.
 
 Soft symbols and rotation
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,7 +74,7 @@ rate   X pattern    Y pattern    symbols per cycle info bits per cycle
 The cycle of the table is the shortest whole number of symbols that holds a
 whole number of puncture periods (two periods at 2/3). ``CTRL.PHASE`` gives
 the position, counted in symbols, of the first received symbol in that cycle.
-A PHASE at or above the rate's symbol count acts as 0.
+A PHASE at or above the symbol count of the rate acts as 0.
 
 The receiver walks the kept-bit sequence from position 2 x PHASE. Each trellis
 step takes the soft values of its kept bits. A punctured bit is erased. The
@@ -130,11 +130,12 @@ Traceback and decoded bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The decisions d(s) of every step are stored. The trace of block n + 1 starts
-at beta[n + 1] after step 64n + 127 and walks back through the block's 64
-steps. At step t in state s, the state before the step is 2s mod 64 + d_t(s).
-It ends in sigma[n], the state after step 64n + 63. The decode of block n then
-walks back from sigma[n] through block n in the same way and gives u[t] = bit 5
-of the state after step t, for each of its 64 steps.
+at beta[n + 1] after step 64n + 127 and walks back through the 64 steps of
+the block. At step t in state s, the state before the step is
+2s mod 64 + d_t(s). It ends in sigma[n], the state after step 64n + 63. The
+decode of block n then walks back from sigma[n] through block n in the same
+way and gives u[t] = bit 5 of the state after step t, for each of its 64
+steps.
 
 Block n is decoded only once block n + 1 is complete. Decoded bits leave in
 step order. The first decoded bit is u[0].
@@ -161,7 +162,7 @@ reliabilities (15 at enable). For each state s with decision d = d(s):
   survivor bits of pd and pc differ,
 - the new reliability of every slot is that of pd, lowered to Delta(s) in
   each slot that differs when Delta(s) is smaller,
-- when step t starts a byte, that byte's slot is set to 15 instead,
+- when step t starts a byte, the slot of that byte is set to 15 instead,
 - the new survivor bits are those of pd for steps t - D + 1 to t - 1, and
   bit 5 of s for step t.
 
@@ -202,7 +203,7 @@ as 3), the state becomes LOCKED. Anything else returns to HUNT, which goes on
 with the next bit.
 
 At lock the polarity is decided from the last three sync bytes. The stream is
-inverted when at least two of them are 0xB8. From then on every byte is
+inverted when at least two of them are 0xB8. From then on all bytes are
 inverted (XOR 0xFF) when the polarity is inverted. The packet whose sync byte
 completed the lock is packet 0 of the locked stream.
 
@@ -219,21 +220,21 @@ the corrected sync byte of packet 0, -1 or -2 was 0xB8 (the latest one
 counts). In LOCKED, each corrected 0xB8 at packet m sets the offset to
 (-m) mod 8. When no 0xB8 has been seen yet the offset is 0.
 
-The locked stream is every byte from the sync byte of packet 0 onwards, each
+The locked stream holds the bytes from the sync byte of packet 0 onwards, each
 corrected for polarity and paired with its reliability. The byte phase stays
 fixed while locked. Lock is declared at least one packet (1632 steps) after
 phi was last set, and a delivered packet holds only bytes of the locked
-stream, so every delivered byte was grouped on the final phase.
+stream. All delivered bytes were therefore grouped on the final phase.
 
-A few details of the sync search are fixed as follows. The window holds 0
-at enable, so a candidate can appear before eight bits have arrived. After a
-failed check in VERIFY, or a loss, HUNT resumes with the next bit, and the
-window that failed is not a candidate. The offset used for the group
-position of locked packet m is the one after the check of locked packet
-m + 11, which is when codeword m leaves the deinterleaver.
+The window holds 0 at enable, and a candidate can therefore appear before
+eight bits have arrived. After a failed check in VERIFY, or a loss, HUNT
+resumes with the next bit, and the window that failed is not a candidate.
+The offset used for the group position of locked packet m is the one after
+the check of locked packet m + 11, which is when codeword m leaves the
+deinterleaver.
 
 From a random start in random payload the search needs about nine packets to
-lock, because every false candidate holds VERIFY for a whole packet. In run
+lock, because each false candidate holds VERIFY for a whole packet. In run
 sync_loss the eight random starts of case lock_time locked after 5,089 to
 24,316 steps (3.1 to 14.9 packets), 9.5 packets on average, and no such start
 may take more than 15 packets. The other cases start a few bytes before a sync
@@ -249,8 +250,8 @@ sent as byte z - 2244 of its RS stream. Output bytes from z = 2244 onwards
 form codeword m = (z - 2244) div 204, byte i = (z - 2244) mod 204. Earlier
 outputs are discarded. Each entry is a byte and its reliability.
 
-The codeword's group position is (m + offset) mod 8 with the offset of the
-sync search when byte 0 of codeword m leaves the deinterleaver.
+The group position of codeword m is (m + offset) mod 8, with the offset of
+the sync search when its byte 0 leaves the deinterleaver.
 
 When lock is lost, the deinterleaver stops, the codeword it was filling is
 discarded, and the fill starts again from the next lock. Codewords that were
@@ -285,8 +286,8 @@ as 5), erases the first e = 4k positions of the list:
    Lambda(X[i]^-1) = 0.
 4. The trial is taken when that count equals L, the degree of the errata
    locator. A Lambda whose highest non-zero coefficient lies below L has fewer
-   than L roots and is not taken, so a trial never passes a word that is not
-   a codeword.
+   than L roots and is not taken. A trial therefore cannot pass a word that is
+   not a codeword.
 
 The first trial taken decides the codeword. The error value at each root is
 X Omega(X^-1) / Lambda'(X^-1), with X = X[i], Omega(x) = S(x) Lambda(x)
@@ -299,8 +300,8 @@ distinct roots, and the fifth trial is always taken. With MAX_TRIALS = 5 no
 packet leaves with ts_error set, and ts_error needs MAX_TRIALS below 5.
 
 A trial with fewer erasures can take a word that only a later trial would
-fix, and then corrects it wrongly without a flag. In the model's check
-(``model/check_rs.py``, seed 1) 59 of 200 words at the limit of trial 4 were
+fix, and then corrects it wrongly without a flag. In the check of the model
+(``model/check_rs.py``, seed 1), 59 of 200 words at the limit of trial 4 were
 taken at trial 3. This follows from the trial rule and is not detected.
 
 The counters take from each codeword its trial (0 to 4) and its corrected
@@ -314,8 +315,8 @@ are dropped. Byte 0 always leaves as 0x47. Bytes 1 to 187 are XORed with the
 energy dispersal sequence of ETSI EN 300 421 clause 4.4.1, whose generator is
 1 + x^14 + x^15. It gives one bit per clock, applied to the most significant
 data bit first. For a packet at group position g the generator is loaded, at
-byte 1, with the state that it has 1504 g clocks after the standard's initial
-sequence 100101010000000:
+byte 1, with the state that it has 1504 g clocks after the initial sequence
+100101010000000 of the standard:
 
 ===== ================= =====
 g     stages 1 to 15    hex
@@ -330,20 +331,20 @@ g     stages 1 to 15    hex
 7     110000000011000   6018
 ===== ================= =====
 
-The hex value has stage 1 as its most significant of 15 bits. Each clock,
-the output is stage 14 XOR stage 15, every stage moves up by one, and the
+The hex value has stage 1 as its most significant of 15 bits. At each clock
+the output is stage 14 XOR stage 15, the stages move up by one, and the
 output enters stage 1. The table is generated by ``model/prbs.py``.
 
 Units and pipeline
 ------------------
 
 The pipeline advances one trellis step in each cycle with a step enable
-(``step``). Below the input FIFO every unit counts in steps, so a cycle
-without a step changes no state in them, and their clock gates stay closed.
+(``step``). Below the input FIFO the units count in steps. A cycle without a
+step changes no state in them, and their clock gates stay closed.
 The step enable is high when the branch-metric stage holds a step and the
 codeword store can take the bytes that follow (``step_allow``).
 
-While the decoder is disabled (``run`` = 0), every unit is held in its
+While the decoder is disabled (``run`` = 0), all units are held in their
 initial state, with path metrics 0, reliabilities 15, survivor bits 0,
 counters and pointers 0 and the sync search in HUNT. Clearing is synchronous,
 with the clock gates open.
@@ -403,7 +404,7 @@ is given in ``interface.rst``.
 Unit interfaces
 ~~~~~~~~~~~~~~~
 
-Signals between units, all in dec_clk. Step-locked outputs change only in
+All signals between units are in dec_clk. Step-locked outputs change only in
 cycles with ``step``.
 
 =================== ================= =======================================
@@ -546,8 +547,8 @@ The frozen RTL (commit edd6d35) rewrote the codeword word assembly by lane,
 which took 427 um2 off the cells and one site column off the core. The
 outline of run signoff_d12 is fixed from the RTL freeze on, and the sign-off
 limits hold the die to 3,256,000 to 3,256,100 um2 and 1.29 to 1.31:1. The
-area of the frozen netlist is the floorplan stage's figure for the build of
-run signoff_d12, whose record quotes only the outline. Its core has 415
+area of the frozen netlist is the figure of the floorplan stage in the build
+of run signoff_d12, whose record quotes only the outline. Its core has 415
 rows of 4,251 sites (3,200,901 um2) inside a die of 3,256,081 um2. After
 routing the block held 81,115 cells of 1,195,878 um2, which with the macros
 fill 51.0 % of the core (run signoff_d12).
@@ -662,10 +663,10 @@ The dec_clk tree (``flow/cts.tcl``) is built from the southwest pin:
 - Below the trunk the tree builder makes the branches, with sink clusters of
   8 and buffers up to 400 um apart. At 100 um the segment buffers alone took
   the insertion delay past 2.7 ns.
-- IHP's fanout limit of 8 also binds clock nets. The builder leaves the root
-  of a compact branch driving up to 32 buffers, so every clock net with more
-  than 8 loads is split into groups of 8, each behind a buffer like its
-  driver.
+- The fanout limit of 8 in the IHP kit also binds clock nets. The builder
+  leaves the root of a compact branch driving up to 32 buffers. Clock nets
+  with more than 8 loads are therefore split into groups of 8, each behind a
+  buffer like its driver.
 - The SRAM clock pins are left out while the tree is built. Each then gets a
   buffer beside its pin, fed from the net of the nearest leaf buffer, so that
   the macros are clocked at the depth of the registers.
@@ -688,13 +689,13 @@ run had nominal capacitance at every corner.
 Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper. They
 gate the step-driven registers by the step enable, held open while the
 decoder is disabled, the FIFO by its write, and the RS and output stages by
-their own enables. Their test enable is scan_en, so every gate is open while
+their enables. Their test enable is scan_en, which opens all gates while
 shifting.
 
 Crossings
 ~~~~~~~~~
 
-Every synchronizer is the two-flop ``synchronizer`` wrapper.
+All synchronizers are the two-flop ``synchronizer`` wrapper.
 
 - Configuration. A write to CTRL or SYNC_CFG loads a pair of pclk hold
   registers and flips a toggle. The dec_clk receiver captures the held pair
@@ -705,8 +706,8 @@ Every synchronizer is the two-flop ``synchronizer`` wrapper.
 - Events. Lock, loss and uncorrectable codeword cross to pclk as toggles.
   A sender sends its next toggle only after the last one is acknowledged, and
   events in between merge into one.
-- Status. The decoder's ready flag, run and lock reach pclk through plain
-  synchronizers, which no APB reset touches.
+- Status. The ready flag, run and lock of the decoder reach pclk through
+  plain synchronizers, which no APB reset touches.
 
 The constraints bound pclk to dec_clk paths by one dec_clk period and dec_clk
 to pclk paths by one pclk period (``set_max_delay -ignore_clock_latency``), so
@@ -719,18 +720,19 @@ Resets
 ~~~~~~
 
 Each reset is asserted asynchronously and released through a two-flop
-``reset_sync`` in its own domain. Assertion must reach every register of the
+``reset_sync`` in its domain. Assertion must reach every register of the
 domain within one period, which the constraints bound. Each domain raises a
 ready flag from the fourth cycle after its synchronized release, and the
-decoder takes apb_pready as the APB side's ready flag, because the first
+decoder takes apb_pready as the ready flag of the APB side, because the first
 write after presetn completes one cycle after apb_pready rises.
 
-The crossings follow four rules, so that a reset of one domain alone never
-invents or replays an event and never completes a snapshot requested before
-it:
+The crossings follow four rules, which keep a reset of one domain alone from
+inventing or replaying an event and from completing a snapshot requested
+before it:
 
-- A receiver takes an event only while its own domain is ready and the
-  sender's ready flag, synchronized, is 1. Otherwise it follows the toggle.
+- A receiver takes an event only while its domain is ready and the
+  synchronized ready flag of the sender is 1. Otherwise it follows the
+  toggle.
 - A taken event is held for two cycles before it acts and is dropped if the
   sender's ready flag falls meanwhile.
 - A sender sends only while the receiving side is ready, and drops events
@@ -757,8 +759,8 @@ eight chains of 955 or 956 (run route_d12). Chains 0 to 6 hold dec_clk
 flip-flops, each a serpentine over one band of the die, lowest chain lowest.
 Chain 7 holds every pclk flip-flop, and the dec_clk flip-flops nearest them
 fill it to the same length, with a lockup latch at each change of clock (two
-in run route_d12). Its ports are timed on pclk. A chain never ends on the
-first stage of a synchronizer. scan_out passes an AND with scan_en, so it is
+in run route_d12). Its ports are timed on pclk. No chain ends on the first
+stage of a synchronizer. scan_out passes an AND with scan_en, so it is
 0 in the func mode. The scan flush passed through all eight chains in run
 signoff_d12.
 
@@ -771,10 +773,10 @@ Timing
 Timing is budgeted at the slow corner (1.08 V, 125 C) with the 5 % derate and
 the uncertainties above. Setup and hold are also checked at the typical (1.20
 V, 25 C) and fast (1.32 V, -40 C) corners, where the fast SRAM model is the
-kit's -55 C one. The flow's parasitics per corner use the platform's layer
-values with the capacitance scaled by 1.12 at the slow corner and 0.88 at the
-fast corner, and vias at the technology LEF's resistance, as sign-off's
-extraction does (``flow/corners.tcl``).
+-55 C model of the kit. Per corner, the flow's parasitics use the layer values
+of the platform with the capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast corner, and the via resistance of the technology LEF, as the
+sign-off extraction does (``flow/corners.tcl``).
 
 ==================================== =========
 path, slow corner, 7.518 ns period   budget
@@ -799,11 +801,11 @@ scan_in, scan_out [6:0]      dec_clk  3.0 ns    10.0 ns
 scan_in, scan_out [7]        pclk     3.0 ns    10.0 ns
 ============================ ======== ========= ==========
 
-ts_ready drives the output stage's load enable directly, which leaves about
-2.9 ns inside the block. The APB inputs are decoded into prdata, pslverr and
-the write enables within the setup phase, about 11 ns. The scan inputs get
-the west edge's budget in func because the first flip-flop of each chain
-checks its scan input in that mode too.
+ts_ready drives the load enable of the output stage directly, which leaves
+about 2.9 ns inside the block. The APB inputs are decoded into prdata,
+pslverr and the write enables within the setup phase, about 11 ns. The scan
+inputs get the budget of the west edge in func because the first flip-flop of
+each chain checks its scan input in that mode too.
 
 ================== ============ ============ =================================
 corner             setup (ns)   hold (ns)    note
@@ -814,7 +816,7 @@ fast_1p32V_m40C    +2.443       -0.065       6 of 15,775 endpoints at SRAM
                                              data inputs, 0.147 ns in all
 ================== ============ ============ =================================
 
-These are sign-off's figures in the func mode from run signoff_d12, with setup
+Sign-off gave these figures in the func mode in run signoff_d12, with setup
 TNS 0 everywhere. The shift mode has the same hold paths and over 18.9 ns of
 setup slack. The hold miss is listed in ``signoff/pending``.
 
@@ -856,8 +858,8 @@ Power
 ~~~~~
 
 The block has one supply. The static IR drop must stay within 3 % on each
-rail, which is the block's share of the chip's drop. At the activity of the
-sustained run, with the chip's straps as given in ``integration.rst``, run
+rail, which is the share of the chip drop given to the block. At the activity
+of the sustained run, with the chip straps given in ``integration.rst``, run
 signoff_d12 gave:
 
 =================== ==========================================
