@@ -191,6 +191,105 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 
+# GATED BRANCHES
+# The tree builder balances the branch below each clock gate on its own,
+# and those branches came out early: in run signoff_m5 the trial engine's
+# registers were clocked from 1.986 ns and the ungated registers from
+# 2.396 to 2.597 ns, 0.611 ns of skew. Each gate whose registers come early
+# gets buffers ahead of its clock pin, one at a time on the placement
+# estimate, until its earliest register reaches the ungated earliest less
+# 0.05 ns, while its latest stays 0.05 ns inside the ungated latest.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc branch_registers {net} {
+    set registers {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set output [$inst findITerm X]
+        if {[string match *_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            lappend registers {*}[branch_registers [$output getNet]]
+        } elseif {[[$load getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend registers [sta::find_pin [string map {\\ ""} [$inst getName]]/CLK]
+        }
+    }
+    return $registers
+}
+
+proc clock_arrivals {pins} {
+    sta::find_timing_cmd 1
+    set arrivals {}
+    foreach pin $pins {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        if {$path eq "NULL"} {
+            error "cts: no clock arrival at [get_full_name $pin]"
+        }
+        lappend arrivals [sta::time_sta_ui [$path arrival]]
+    }
+    return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] eq "NULL" || [[$inst findITerm GCLK] getNet] eq "NULL"} continue
+    set registers [branch_registers [[$inst findITerm GCLK] getNet]]
+    if {[llength $registers] == 0} continue
+    dict set gates [$inst getName] $registers
+    foreach pin $registers {
+        dict set gated [get_full_name $pin] 1
+    }
+}
+set ungated {}
+foreach pin [all_registers -clock dec_clk -edge_triggered -clock_pins] {
+    if {![dict exists $gated [get_full_name $pin]]} {
+        lappend ungated $pin
+    }
+}
+lassign [clock_arrivals $ungated] ungated_first ungated_last
+puts [format "cts: %d ungated registers clocked from %.3f to %.3f ns" [llength $ungated] $ungated_first $ungated_last]
+
+set delay_count 0
+dict for {name registers} $gates {
+    set gate [$block findInst $name]
+    lassign [clock_arrivals $registers] first last
+    set before $first
+    set added 0
+    while {$first < $ungated_first - 0.05 && $added < 8} {
+        set clock_pin [$gate findITerm CLK]
+        set source [$clock_pin getNet]
+        lassign [$clock_pin getAvgXY] found x y
+        set buffer [add_cell sg13g2_buf_2 "clock_delay_[incr delay_count]" $x $y]
+        set net [odb::dbNet_create $block "[$buffer getName]_net"]
+        $clock_pin disconnect
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm X] connect $net
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        lassign [clock_arrivals $registers] new_first new_last
+        if {$new_last > $ungated_last - 0.05} {
+            # Undo the last buffer: it took the branch past the ungated latest.
+            $clock_pin disconnect
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm X] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            $clock_pin connect $source
+            estimate_parasitics -placement
+            break
+        }
+        set first $new_first
+        set last $new_last
+        incr added
+    }
+    puts [format "cts: gate %s, %d registers, earliest %.3f -> %.3f ns, latest %.3f ns, %d buffers" \
+        $name [llength $registers] $before $first $last $added]
+}
+detailed_placement
+
 # TIMING REPAIR
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -46,23 +46,34 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_WORK
 # REPAIR ON GLOBAL ROUTES
 # Capacitance and slew keep margins, since the routed nets extract heavier
 # than their global routes (SRAM read data reached 86.8 fF against 64 in
-# run signoff_d12). Hold is repaired at all three corners.
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 30
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.1
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/route_congestion_repair.rpt
+# run signoff_d12). Hold is repaired at all three corners. The electrical
+# repair runs again after the hold repair, whose buffers drove the survivor
+# write data across the banks at 330.9 fF against 300 in run signoff_m5.
+proc repair_on_global_routes {} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 20 -cap_margin 30
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    repair_timing -setup -repair_tns 100
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_timing -hold -hold_margin 0.1
+    repair_design -slew_margin 20 -cap_margin 30
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/route_congestion_repair.rpt
+}
+repair_on_global_routes
 
 # ANTENNAS
 # Diodes and jumpers on the global routes; the margin covers the detailed
-# route's longer wires. What is left after the detailed route is counted
-# below and repaired in the ECO stage.
+# route's longer wires. The diodes load the nets that they guard (the slew
+# misses of run signoff_m5 were on diode nets), so the electrical and hold
+# repair runs once more after them, and a second antenna pass takes what
+# that repair rerouted.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+repair_on_global_routes
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 estimate_parasitics -global_routing
@@ -72,10 +83,19 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators
 
 # DETAILED ROUTE
-# Antenna repair and any marker left after the iterations are the ECO
-# stage's, which routes again in any case. Each further detailed route here
-# would repeat every iteration over a marker that none of them clears.
+# Antennas left by the longer detailed routes are repaired in the same
+# session, where the next detailed route takes only the nets around the new
+# diodes; a new session would route every net again.
 detailed_route -output_drc $::env(FLOW_WORK)/route_drc.rpt \
     -droute_end_iter 64 -verbose 1
+set round 0
+while {[set antennas [check_antennas]] > 0 && $round < 3} {
+    incr round
+    puts "route: antenna round $round, $antennas nets"
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement
+    detailed_route -output_drc $::env(FLOW_WORK)/route_drc.rpt \
+        -droute_end_iter 64 -verbose 1
+}
 write_db $::env(FLOW_WORK)/route.odb
 puts "route: [check_antennas -report_file $::env(FLOW_WORK)/route_antennas.rpt] antenna violations after the detailed route"
