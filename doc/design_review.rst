@@ -78,10 +78,10 @@ id   failing case                                  severity fix                 
 ==== ============================================= ======== ============================================= ====================
 S1   presetn clears the write toggle and the pclk  high     A received event is held two cycles and       registers,
      ready flag at once. The two reach dec_clk              dropped if the sender becomes not ready       crossings (skew),
-     through separate synchronizers, so the                 meanwhile. The ready flag stays low at least  resets (skew);
-     toggle can arrive a cycle early and be taken           four cycles past the release.                 registers (skew)
-     as a write of cleared data, which stops the                                                          fails, see
-     decoder.                                                                                             tb/README.rst
+     through separate synchronizers, so the                 meanwhile. The ready flag stays low at least  resets (skew),
+     toggle can arrive a cycle early and be taken           four cycles past the release. The held        registers (skew);
+     as a write of cleared data, which stops the            configuration pair is kept out of presetn     run bench_m103
+     decoder.                                               (commit b6c8a24, see tb/README.rst).
 S2   After dec_rst_n alone, the unchanged write    high     After its own reset, each receiver follows    resets, crossings
      toggle reaches the cleared synchronizer and            the toggle for four cycles before it takes
      looks like an edge, so the last CTRL write is          events. Tested after an odd and an even
