@@ -49,19 +49,29 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_WORK
 # run signoff_d12). Hold is repaired at all three corners. The electrical
 # repair runs again after the hold repair, whose buffers drove the survivor
 # write data across the banks at 330.9 fF against 300 in run signoff_m5.
+proc legalize_on_global_routes {} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/route_congestion_repair.rpt
+}
+
+# The repairs run outside the incremental global route, and only the
+# legalization inside it: repair_timing inside it stopped with GRT-0228 (an
+# edge usage of 65535, a count taken below zero).
 proc repair_on_global_routes {} {
     estimate_parasitics -global_routing
-    global_route -start_incremental
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 30
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+    legalize_on_global_routes
+
+    estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_timing -hold -hold_margin 0.1
     repair_design -slew_margin 20 -cap_margin 30
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $::env(FLOW_WORK)/route_congestion_repair.rpt
+    legalize_on_global_routes
 }
 repair_on_global_routes
 

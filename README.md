@@ -114,9 +114,11 @@ halos, pin sides, supply pins and the layers of every wire), `clock-report`
 (insertion delay and skew of dec_clk over every register and SRAM clock
 pin at the slow corner, on the flow's extraction and on the views' slow
 SPEF), `scan-flush` (a pattern through each of the eight chains of the
-final netlist) and `reset-x-check` (a four-state Icarus simulation of the
-final netlist in which no control output may be unknown after reset). Each
-has been seen to fail on a bad input.
+final netlist), `reset-x-check` (a four-state Icarus simulation of the
+final netlist in which no control output may be unknown after reset) and
+`views-check` (the abstract, the netlist and the three Liberty models read
+back into a small top level, see `doc/integration.rst`). Each has been seen
+to fail on a bad input.
 
 From a clean checkout, run signoff_m5 took 86 minutes to the final stage's
 database, 14 minutes for the GDS, views and own checks and 83 minutes for
