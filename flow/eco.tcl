@@ -130,11 +130,14 @@ remove_fillers
 set antennas [check_antennas -report_file $::env(FLOW_WORK)/eco_antennas_route.rpt]
 set before [cell_states]
 
+# The parasitics here are sign-off's, so the margins are small: a net that
+# passes is left alone, because any touched net costs a detailed route of
+# the whole block in this new session.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 30
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.03
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$antennas > 0} {
     puts "eco: [add_diodes $::env(FLOW_WORK)/eco_antennas_route.rpt] diodes for $antennas antenna violations from the route stage"
