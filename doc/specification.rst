@@ -530,7 +530,10 @@ The floorplan stage counts every flip-flop at the area of the scan flip-flop
 that replaces it, adds the macros and divides by the starting utilization of
 46 %. It solves the core for a die of 1.3:1 with the core 7.68 um inside the
 die in x and 7.56 um in y, and snaps the height to the 3.78 um rows and the
-width to the 0.48 um sites.
+width to the 0.48 um sites. From the RTL freeze on it prints that size and
+builds the frozen core instead (``frozen_core`` in ``flow/settings.tcl``), so
+that a later netlist keeps the outline and only its starting utilization
+moves.
 
 ============================== ======================== ==========================
 figure                         run place_d12            run signoff_d12 (frozen)
@@ -670,6 +673,12 @@ The dec_clk tree (``flow/cts.tcl``) is built from the southwest pin:
 - The SRAM clock pins are left out while the tree is built. Each then gets a
   buffer beside its pin, fed from the net of the nearest leaf buffer, so that
   the macros are clocked at the depth of the registers.
+- Behind each clock gate the builder's branch is shallower than the ungated
+  tree, so its registers are clocked early. The stage then puts sg13g2_buf_2
+  cells ahead of the gate's clock pin, one at a time and at most eight, while
+  the branch's earliest register stays more than 0.05 ns ahead of the
+  ungated earliest one and its latest stays 0.05 ns inside the ungated
+  latest one.
 
 pclk gets a tree from the builder alone.
 

@@ -54,6 +54,13 @@ set k [expr {2.0 * ($outline_ratio * $margin_y - $margin_x)}]
 set core_height [expr {(-$k + sqrt($k * $k + 4.0 * $outline_ratio * $core_area)) / (2.0 * $outline_ratio)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+puts [format "sized core %.2f x %.2f um at %.0f %%" $core_width $core_height [expr {100.0 * $core_utilization}]]
+
+# The outline is fixed from the RTL freeze on. A later netlist keeps it, and
+# the starting utilization it gives is printed.
+lassign $frozen_core core_width core_height
+puts [format "frozen core %.2f x %.2f um, starting utilization %.2f %%" $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
