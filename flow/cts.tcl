@@ -191,6 +191,93 @@ foreach entry $macro_clocks {
 }
 detailed_placement
 
+# FAR LEAVES
+# Where a tree's registers are few and scattered, the builder can leave a
+# leaf buffer far from the buffer that drives it. In run signoff_m6 a leaf
+# south of survivor bank 2 was driven from 575 um north of it; its wire went
+# round the macro, and its two registers were clocked 0.17 ns after every
+# other sink (2.781 ns). A leaf whose input wire would run over 300 um moves
+# to the nearest net that drives leaves at the same depth of the same tree
+# and has room for one more load. Wire lengths count the way round a macro
+# that lies between the two ends, since no vertical layer crosses a macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc wire_length {x0 y0 x1 y1} {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    foreach box $::macro_boxes {
+        lassign $box left bottom right top
+        if {$bottom < min($y0, $y1) || $top > max($y0, $y1)} continue
+        if {$x0 <= $left || $x0 >= $right || $x1 <= $left || $x1 >= $right} continue
+        set length [expr {$length + min(2 * (min($x0, $x1) - $left), 2 * ($right - max($x0, $x1)))}]
+    }
+    return $length
+}
+
+# Leaf buffers of the tree below a net, each with its depth and input net.
+proc leaf_depths {net depth} {
+    set leaves {}
+    set registers 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set output [$inst findITerm X]
+        if {[string match *_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            lappend leaves {*}[leaf_depths [$output getNet] [expr {$depth + 1}]]
+        } elseif {[[$load getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+            incr registers
+        }
+    }
+    if {$registers > 0 && [$net getFirstOutput] ne "NULL" && $depth > 0} {
+        set leaf [[$net getFirstOutput] getInst]
+        lappend leaves [list $leaf $depth [[$leaf findITerm A] getNet]]
+    }
+    return $leaves
+}
+
+set far_limit [expr {300 * $microns}]
+set roots [list $driven]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+        lappend roots [[$inst findITerm GCLK] getNet]
+    }
+}
+set moved 0
+foreach root $roots {
+    set leaves [leaf_depths $root 0]
+    foreach entry $leaves {
+        lassign $entry leaf depth parent
+        lassign [[$leaf findITerm A] getAvgXY] found x y
+        lassign [[$parent getFirstOutput] getAvgXY] found px py
+        set length [wire_length $px $py $x $y]
+        if {$length <= $far_limit} continue
+        set best ""
+        set best_length $length
+        foreach other $leaves {
+            lassign $other other_leaf other_depth net
+            if {$other_depth != $depth || $net eq $parent || [llength [$net getITerms]] > 8} continue
+            lassign [[$net getFirstOutput] getAvgXY] found nx ny
+            set other_length [wire_length $nx $ny $x $y]
+            if {$other_length < $best_length} {
+                set best $net
+                set best_length $other_length
+            }
+        }
+        if {$best eq "" || $best_length > $length - 100 * $microns} continue
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $best
+        incr moved
+        puts [format "cts: leaf %s from %s (%.0f um) to %s (%.0f um)" [$leaf getName] \
+            [$parent getName] [expr {double($length) / $microns}] [$best getName] [expr {double($best_length) / $microns}]]
+    }
+}
+puts "cts: $moved far leaves moved"
+
 # GATED BRANCHES
 # The tree builder balances the branch below each clock gate on its own,
 # and those branches came out early: in run signoff_m5 the trial engine's
