@@ -240,13 +240,85 @@ proc leaf_depths {net depth} {
     return $leaves
 }
 
-set far_limit [expr {300 * $microns}]
 set roots [list $driven]
 foreach inst [$block getInsts] {
     if {[$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
         lappend roots [[$inst findITerm GCLK] getNet]
     }
 }
+
+# Registers on branch nets. The builder hangs a lone register straight on
+# a branch net among its buffers, and the routing rule below then leaves
+# that whole net at the default width. In run signoff_m6 two such nets ran
+# from north of a survivor macro into the channel south of it: the one
+# that fed the far leaf, and one whose register read_pending of bank 3 saw
+# a clock slew of 214 ps against 150 at the typical corner. Each such
+# register moves to the nearest leaf net of its tree with room for a load.
+proc tree_nets {net} {
+    set nets [list $net]
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set output [$inst findITerm X]
+        if {[string match *_buf_* [[$inst getMaster] getName]] && [$output getNet] ne "NULL"} {
+            lappend nets {*}[tree_nets [$output getNet]]
+        }
+    }
+    return $nets
+}
+
+proc register_loads {net} {
+    set registers {}
+    set buffers 0
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[string match *_buf_* [[$inst getMaster] getName]]} {
+            incr buffers
+        } elseif {[[$load getMTerm] getName] eq "CLK" && [$inst findITerm GCLK] eq "NULL"} {
+            lappend registers $load
+        }
+    }
+    return [list $buffers $registers]
+}
+
+set moved 0
+foreach root $roots {
+    set nets [tree_nets $root]
+    set leaf_nets {}
+    foreach net $nets {
+        lassign [register_loads $net] buffers registers
+        if {$buffers == 0 && [llength $registers] > 0 && [$net getFirstOutput] ne "NULL"} {
+            lappend leaf_nets $net
+        }
+    }
+    foreach net $nets {
+        lassign [register_loads $net] buffers registers
+        if {$buffers == 0 || $net eq $root} continue
+        foreach register $registers {
+            lassign [$register getAvgXY] found x y
+            set best ""
+            foreach leaf_net $leaf_nets {
+                if {[llength [$leaf_net getITerms]] > 8} continue
+                lassign [[$leaf_net getFirstOutput] getAvgXY] found lx ly
+                set length [wire_length $lx $ly $x $y]
+                if {$best eq "" || $length < $best_length} {
+                    set best $leaf_net
+                    set best_length $length
+                }
+            }
+            if {$best eq ""} continue
+            $register disconnect
+            $register connect $best
+            incr moved
+            puts [format "cts: register %s from branch %s to leaf net %s (%.0f um)" [[$register getInst] getName] \
+                [$net getName] [$best getName] [expr {double($best_length) / $microns}]]
+        }
+    }
+}
+puts "cts: $moved registers moved from branch nets to leaf nets"
+
+set far_limit [expr {300 * $microns}]
 set moved 0
 foreach root $roots {
     set leaves [leaf_depths $root 0]
@@ -338,6 +410,73 @@ foreach pin [all_registers -clock dec_clk -edge_triggered -clock_pins] {
 }
 lassign [clock_arrivals $ungated] ungated_first ungated_last
 puts [format "cts: %d ungated registers clocked from %.3f to %.3f ns" [llength $ungated] $ungated_first $ungated_last]
+
+# DELAY CHAIN OF THE REGISTER TREE
+# The builder puts the ungated registers' tree behind a chain of delay
+# buffers, to meet the gated branches on its own estimate. Routed and
+# extracted, that chain was one buffer too long: in run clock_m7 the ungated
+# registers were clocked from 2.377 to 2.638 ns and the gated ones from
+# 2.207 to 2.543 ns, so the insertion delay was the ungated latest. Buffers
+# come off the chain's end, one at a time, while the ungated latest stays
+# at or above the latest gated register.
+set gated_last 0.0
+dict for {name registers} $gates {
+    lassign [clock_arrivals $registers] first last
+    set gated_last [expr {max($gated_last, $last)}]
+}
+
+proc delay_chain {net} {
+    set chain {}
+    while {1} {
+        set next ""
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [string match delaybuf_* [[$load getInst] getName]]} {
+                set next [$load getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain $next
+        set net [[$next findITerm X] getNet]
+    }
+}
+
+set chain [delay_chain $driven]
+set removed 0
+while {[llength $chain] > 0} {
+    set buffer [lindex $chain end]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $input
+    }
+    estimate_parasitics -placement
+    lassign [clock_arrivals $ungated] first last
+    if {$last < $gated_last} {
+        foreach load $loads {
+            $load disconnect
+            $load connect $output
+        }
+        estimate_parasitics -placement
+        break
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set chain [lrange $chain 0 end-1]
+    set ungated_first $first
+    set ungated_last $last
+    incr removed
+}
+puts [format "cts: %d of %d delay buffers taken off the register tree, ungated registers now %.3f to %.3f ns, gated latest %.3f ns" \
+    $removed [expr {$removed + [llength $chain]}] $ungated_first $ungated_last $gated_last]
 
 set delay_count 0
 dict for {name registers} $gates {

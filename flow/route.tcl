@@ -72,6 +72,17 @@ proc repair_on_global_routes {} {
     repair_design -slew_margin 20 -cap_margin 30
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     legalize_on_global_routes
+
+    # A net that a repair makes has no global route until the legalization
+    # routes it, and the repair takes it as a straight tree meanwhile. In
+    # run signoff_m6 a hold buffer north of survivor bank 2 drove write data
+    # round the macro to pins in the channel, at 0.610 ns against 0.595. The
+    # electrical repair runs once more on the new nets' global routes.
+    estimate_parasitics -global_routing
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin 20 -cap_margin 30
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    legalize_on_global_routes
 }
 repair_on_global_routes
 
