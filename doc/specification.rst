@@ -556,6 +556,11 @@ rows of 4,251 sites (3,200,901 um2) inside a die of 3,256,081 um2. After
 routing the block held 81,115 cells of 1,195,878 um2, which with the macros
 fill 51.0 % of the core (run signoff_d12).
 
+The registers fix of b6c8a24 came after the freeze. Its netlist has 66,556
+cells at synthesis and 1,035,643 um2 of cells after scan replacement, which
+would size a core three sites wider; the floorplan stage keeps the frozen
+core, at 46.03 % starting utilization (runs signoff_m6 and signoff_m7).
+
 Macro rows
 ~~~~~~~~~~
 
@@ -673,6 +678,17 @@ The dec_clk tree (``flow/cts.tcl``) is built from the southwest pin:
 - The SRAM clock pins are left out while the tree is built. Each then gets a
   buffer beside its pin, fed from the net of the nearest leaf buffer, so that
   the macros are clocked at the depth of the registers.
+- The builder hangs some lone registers straight on branch nets, and the
+  branch nets then lose the double-width rule below. Each such register
+  moves to the nearest leaf net of its tree that has room for a load.
+- A leaf buffer whose input wire would run over 300 um moves to the nearest
+  branch net at the same depth of its tree. Wire lengths count the way
+  round a macro between the two ends, since no vertical signal layer
+  crosses a macro: the survivor channel is reached only past the ends of
+  the banks.
+- The ungated registers' tree sits behind a chain of delay buffers that the
+  builder adds. Buffers come off the chain's end while the ungated latest
+  register stays at or above the latest gated one.
 - Behind each clock gate the builder's branch is shallower than the ungated
   tree, so its registers are clocked early. The stage then puts sg13g2_buf_2
   cells ahead of the gate's clock pin, one at a time and at most eight, while

@@ -130,14 +130,19 @@ remove_fillers
 set antennas [check_antennas -report_file $::env(FLOW_WORK)/eco_antennas_route.rpt]
 set before [cell_states]
 
-# The parasitics here are sign-off's, so the margins are small: a net that
-# passes is left alone, because any touched net costs a detailed route of
-# the whole block in this new session.
+# Only what fails on sign-off's parasitics is repaired, with no margin,
+# because any touched net costs a detailed route of the whole block in this
+# new session, and that route left 289 clock nets with the double-width
+# rule open in run signoff_m7 while it reported no violation (sign-off's
+# routing and parasitics checks found them). In that run a hold margin of
+# 0.03 ns touched six nets for three endpoints that passed. There is no
+# electrical repair here: the resizer does not take the SPEF read above as
+# its parasitics (EST-0027) and would judge slew and capacitance on
+# wire-load models; the route stage repairs them on the global routes.
 global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$antennas > 0} {
     puts "eco: [add_diodes $::env(FLOW_WORK)/eco_antennas_route.rpt] diodes for $antennas antenna violations from the route stage"

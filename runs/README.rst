@@ -10,6 +10,11 @@ count is the router's own markers. The signoff_d16 and signoff_d12 figures
 are sign-off's own, over all three corners, with cell area as placed after
 routing, and their DRC count is the KLayout deck's. The route_d12 slacks are
 from the repair on global routes, and its DRC count is the router's markers.
+The signoff_m6 figures are sign-off's over all three corners, on the ECO
+stage's database. clock_m7 (marked *) ran the clock-tree stage of the
+working tree after 4831bb4, which became 2799b83 without its delay-chain
+trim, on the stitched database of signoff_m6; its record gives the clock
+figures of its final stage.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -25,6 +30,8 @@ route_m5              802abaf  route     -0.06    -0.59   +0.06  0        0     
 eco_m5                d871f7c  ECO       +0.15    0       +0.04  n/a      n/a   n/a
 signoff_m5            802abaf  sign-off  +0.147   0       +0.041 0        0     1,206,019
 bench_m103            4893e2b  bench     n/a      n/a     n/a    n/a      n/a   n/a
+signoff_m6            f3baff6  sign-off  +0.038   0       +0.059 0        0     1,206,139
+clock_m7              4831bb4* final     n/a      n/a     n/a    0        n/a   n/a
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):
