@@ -68,7 +68,8 @@ R10  The TS port carries 188 of 204 bytes, so      medium   The figure counts ac
 The first review also found that the fifth trial (16 erasures) is always
 taken, because no redundancy is left to reject it. ts_error therefore needs
 MAX_TRIALS below 5 (run ``trials4``). It estimated the clock insertion delay
-from the southwest entry at 2.4 to 2.5 ns, close to the 2.7 ns limit.
+from the southwest entry at 2.4 to 2.5 ns, close to the 2.7 ns limit. The
+routed block reached 2.542 ns with 0.346 ns of skew (run signoff_m8).
 
 Second review
 -------------

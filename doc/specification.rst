@@ -702,14 +702,16 @@ pclk gets a tree from the builder alone.
 dec_clk tree                   limit     measured  source
 ============================== ========= ========= ==============================
 sinks                                    7,266     ``scripts/clock_report.tcl``
-insertion delay                2.7 ns    2.454 ns  same, slow corner
-skew                           0.6 ns    0.461 ns  same, slow corner
-skew, sign-off                           0.447 ns  sign-off
-port skew, sign-off                      0.161 ns  sign-off
+insertion delay                2.7 ns    2.542 ns  same, slow corner
+skew                           0.6 ns    0.346 ns  same, slow corner
+insertion delay, views' SPEF   2.7 ns    2.588 ns  same, slow SPEF of the views
+skew, views' SPEF              0.6 ns    0.348 ns  same, slow SPEF of the views
+skew, sign-off                           0.332 ns  sign-off
+port skew, sign-off                      0.115 ns  sign-off
 ============================== ========= ========= ==============================
 
-All figures are from run signoff_d12. Note that the flow's extraction in that
-run had nominal capacitance at every corner.
+All figures are from run signoff_m8, on the ECO stage's database. The flow's
+extraction scales capacitance per corner as sign-off does.
 
 Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper. They
 gate the step-driven registers by the step enable, held open while the
@@ -787,7 +789,7 @@ fill it to the same length, with a lockup latch at each change of clock (two
 in run route_d12). Its ports are timed on pclk. No chain ends on the first
 stage of a synchronizer. scan_out passes an AND with scan_en, so it is
 0 in the func mode. The scan flush passed through all eight chains in run
-signoff_d12.
+signoff_m8.
 
 Budgets
 -------
@@ -835,15 +837,14 @@ each chain checks its scan input in that mode too.
 ================== ============ ============ =================================
 corner             setup (ns)   hold (ns)    note
 ================== ============ ============ =================================
-slow_1p08V_125C    +0.056       +0.193
-typ_1p20V_25C      +1.854       +0.012
-fast_1p32V_m40C    +2.443       -0.065       6 of 15,775 endpoints at SRAM
-                                             data inputs, 0.147 ns in all
+slow_1p08V_125C    +0.386       +0.121
+typ_1p20V_25C      +1.898       +0.096
+fast_1p32V_m40C    +2.452       +0.027
 ================== ============ ============ =================================
 
-Sign-off gave these figures in the func mode in run signoff_d12, with setup
-TNS 0 everywhere. The shift mode has the same hold paths and over 18.9 ns of
-setup slack. The hold miss is listed in ``signoff/pending``.
+Sign-off gave these figures in the func mode in run signoff_m8, with setup
+TNS 0 everywhere. The shift mode has the same hold paths, within 0.001 ns,
+and over 19.0 ns of setup slack.
 
 Throughput
 ~~~~~~~~~~
@@ -868,7 +869,7 @@ fifth_trial_codewords (sustained)  at least 1   1
 symbols_dropped, every run         0            0
 ================================== ============ ===========
 
-The bench figures are from the bench in run signoff_d12.
+The bench figures are from the bench in run signoff_m8.
 
 Latency
 ~~~~~~~
@@ -885,13 +886,13 @@ Power
 The block has one supply. The static IR drop must stay within 3 % on each
 rail, which is the share of the chip drop given to the block. At the activity
 of the sustained run, with the chip straps given in ``integration.rst``, run
-signoff_d12 gave:
+signoff_m8 gave:
 
 =================== ==========================================
-figure              run signoff_d12
+figure              run signoff_m8
 =================== ==========================================
-static IR drop      0.84 mV (0.07 %) on VDD, 0.74 mV (0.06 %)
-                    on VSS
-power, typical      68.8 mW, of which clock 22.6 mW, macros
+static IR drop      0.842 mV (0.070 %) on VDD, 0.758 mV
+                    (0.063 %) on VSS
+power, typical      69.6 mW, of which clock 22.8 mW, macros
                     12.7 mW, leakage 0.017 mW
 =================== ==========================================

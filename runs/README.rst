@@ -14,7 +14,10 @@ The signoff_m6 figures are sign-off's over all three corners, on the ECO
 stage's database. clock_m7 (marked *) ran the clock-tree stage of the
 working tree after 4831bb4, which became 2799b83 without its delay-chain
 trim, on the stitched database of signoff_m6; its record gives the clock
-figures of its final stage.
+figures of its final stage. signoff_m7 was stopped after sign-off's
+routing check on the ECO database (289 open clock nets); its hold figure is
+sign-off's at the fast corner on that database. signoff_m7f is sign-off on
+the final stage's database of the same build.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -32,6 +35,9 @@ signoff_m5            802abaf  sign-off  +0.147   0       +0.041 0        0     
 bench_m103            4893e2b  bench     n/a      n/a     n/a    n/a      n/a   n/a
 signoff_m6            f3baff6  sign-off  +0.038   0       +0.059 0        0     1,206,139
 clock_m7              4831bb4* final     n/a      n/a     n/a    0        n/a   n/a
+signoff_m7            2799b83  sign-off  n/a      n/a     -0.009 0        n/a   n/a
+signoff_m7f           2799b83  sign-off  +0.386   0       +0.027 0        0     1,204,464
+signoff_m8            ac24465  sign-off  +0.386   0       +0.027 0        0     1,204,464
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):
