@@ -58,12 +58,16 @@ proc legalize_on_global_routes {} {
 # The repairs run outside the incremental global route, and only the
 # legalization inside it: repair_timing inside it stopped with GRT-0228 (an
 # edge usage of 65535, a count taken below zero).
-proc repair_on_global_routes {} {
+proc repair_electrical_on_global_routes {} {
     estimate_parasitics -global_routing
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin 20 -cap_margin 30
     set_case_analysis 0 [get_ports {scan_en test_mode}]
     legalize_on_global_routes
+}
+
+proc repair_on_global_routes {} {
+    repair_electrical_on_global_routes
 
     estimate_parasitics -global_routing
     repair_timing -setup -repair_tns 100
@@ -78,11 +82,7 @@ proc repair_on_global_routes {} {
     # run signoff_m6 a hold buffer north of survivor bank 2 drove write data
     # round the macro to pins in the channel, at 0.610 ns against 0.595. The
     # electrical repair runs once more on the new nets' global routes.
-    estimate_parasitics -global_routing
-    unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -slew_margin 20 -cap_margin 30
-    set_case_analysis 0 [get_ports {scan_en test_mode}]
-    legalize_on_global_routes
+    repair_electrical_on_global_routes
 }
 repair_on_global_routes
 
