@@ -17,7 +17,9 @@ trim, on the stitched database of signoff_m6; its record gives the clock
 figures of its final stage. signoff_m7 was stopped after sign-off's
 routing check on the ECO database (289 open clock nets); its hold figure is
 sign-off's at the fast corner on that database. signoff_m7f is sign-off on
-the final stage's database of the same build.
+the final stage's database of the same build. release_1.0 is ``signoff run
+--release`` after ``make signoff`` in a clean checkout of eb34324, on the ECO
+stage's database.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -38,6 +40,7 @@ clock_m7              4831bb4* final     n/a      n/a     n/a    0        n/a   
 signoff_m7            2799b83  sign-off  n/a      n/a     -0.009 0        n/a   n/a
 signoff_m7f           2799b83  sign-off  +0.386   0       +0.027 0        0     1,204,464
 signoff_m8            ac24465  sign-off  +0.386   0       +0.027 0        0     1,204,464
+release_1.0           eb34324  release   +0.386   0       +0.027 0        0     1,204,464
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):
