@@ -711,7 +711,9 @@ port skew, sign-off                      0.115 ns  sign-off
 ============================== ========= ========= ==============================
 
 All figures are from run signoff_m8, on the ECO stage's database. The flow's
-extraction scales capacitance per corner as sign-off does.
+extraction scales capacitance per corner as sign-off does. The release run
+release_1.0 (commit eb34324) gave the same figures in this section and the
+ones below.
 
 Clock gates are sg13g2_slgcp_1 cells behind the ``clock_gate`` wrapper. They
 gate the step-driven registers by the step enable, held open while the
