@@ -2,7 +2,7 @@ SHELL  := bash
 PYTHON ?= python3
 CONFIG := signoff/glasswort_fec.toml
 
-.PHONY: all cases model-check bench ci-function ci-flow ci signoff clean
+.PHONY: all cases model-check bench ci-function ci-function-tei ci-flow ci signoff signoff-1.0 clean
 
 all: place
 
@@ -21,23 +21,30 @@ bench:
 # FLOW
 include flow/flow.mk
 -include flow/backend.mk
+include eco/eco.mk
 
 # CONTINUOUS INTEGRATION
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
+ci-function-tei: tei-src
+	signoff run $(TEI_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
 ci-flow: place check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb
 
-ci: ci-function ci-flow
+ci: ci-function ci-function-tei ci-flow
 
 # SIGN-OFF
-# From a clean checkout this rebuilds every stage to the final GDS, writes
-# the hand-off views, runs the own checks and then the whole sign-off.
+# From a clean checkout this rebuilds every stage of release 1.0 to the
+# final GDS, writes its hand-off views, runs the own checks and signs it
+# off, then does the same for the ECO of release 1.1 on that database.
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?= -j 6
 
-signoff: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
+signoff: signoff-1.0 signoff-tei
+
+signoff-1.0: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
 	signoff run $(CONFIG) -D view=$(SIGNOFF_VIEW) $(SIGNOFF_ARGS)
 
 clean:

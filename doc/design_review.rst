@@ -99,3 +99,39 @@ S5   The plan gives two schemes for the            medium   Only the dec_clk reg
      dec_clk registers), which behave differently           kept for the next enable, and only ENABLE
      at presetn and for writes while enabled.               acts at once.
 ==== ============================================= ======== ============================================= ====================
+
+Review of the transport error indicator ECO
+-------------------------------------------
+
+Release 1.1 adds CTRL.MARK_ERRORS by a functional ECO on the signed database
+of release 1.0. The change was reviewed against the requirements, the
+plan's ECO section and the released design.
+
+==== ============================================= ======== ============================================= ====================
+id   failing case                                  severity fix                                           covered by
+==== ============================================= ======== ============================================= ====================
+E1   A detailed route started in a new session on  high     Every net that the ECO does not touch is      run tei_route_trial
+     the routed database reroutes every net from            held as special wires, copied shape by        (sign-off's
+     its guides (run eco_m5) and leaves 289                 shape, and its own wire is detached during    routing, parasitics
+     double-width clock nets open with no marker            the route and compared after it. The stage    and slack checks);
+     (run signoff_m7).                                      fails on any changed held net, on a marker    run tei_m1
+                                                            and on a touched net that extraction leaves   (frozen, routing,
+                                                            open (``flow/tei_route.tcl``).                nets_rerouted)
+E2   CTRL resets with MAX_TRIALS 5, and the fifth  high     The documents state that marking acts at      ECO bench run
+     trial is always taken, so a packet that is             MAX_TRIALS 1 to 4 only (``interface.rst``).   trials4: marking at
+     miscorrected there leaves with ts_error 0                                                            MAX_TRIALS 4, none
+     and is not marked.                                                                                   at 5 on the peak
+                                                                                                          case, MARK_ERRORS 0
+                                                                                                          against release
+                                                                                                          1.0's output
+E3   A pair received while enabled changes only    medium   MARK_ERRORS follows every received pair, and  ECO bench runs
+     ENABLE, so turning marking on would need a             the output stage samples it at each packet    trials4 (writes
+     decoder restart (about 35,800 cycles of                start with the packet's error flag. It acts   while running) and
+     relock and fill at 45 Msym/s, rate 7/8).               from the next whole packet, a written         resets
+                                                            exception.
+E4   A pclk bit stitched to its nearest neighbour  medium   The ECO stage inserts each new register in    scan flush of the
+     can land between dec_clk registers of chain            the nearest chain link whose two ends are     ECO netlist (all
+     7 and need lockup latches that the structure           registers of its own clock, and adds no       eight chains), shift
+     check does not allow, or race between the two          lockup latch.                                 hold at the fast
+     trees in shift.                                                                                      corner in run tei_m1
+==== ============================================= ======== ============================================= ====================

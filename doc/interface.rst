@@ -94,6 +94,21 @@ No symbol, byte or packet is lost by such a stall or a longer one. A
 demodulator that cannot hold its symbols while sym_ready is 0 loses them
 before they reach the block.
 
+Transport error indicator
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While CTRL.MARK_ERRORS is 1, a packet that leaves with ts_error set has bit 7
+of byte 1 forced to 1 on ts_data. This bit is the transport_error_indicator of
+the MPEG-2 transport packet header, which many receivers downstream read in
+place of ts_error. It is forced after correction and derandomization, so a
+byte 1 that already has bit 7 set leaves unchanged. Every other byte, ts_error
+itself, the counters and the interrupts are the same at either setting. With
+MARK_ERRORS at 0 every port behaves exactly as in release 1.0.
+
+ts_error is set only with MAX_TRIALS at 1 to 4, because the fifth trial
+(16 erasures) leaves no redundancy and is always taken. Marking therefore acts
+only at MAX_TRIALS 1 to 4, and at the reset value 5 no packet is marked.
+
 APB
 ---
 
@@ -125,7 +140,8 @@ read 0.
 offset name          access reset      fields
 ====== ============= ====== ========== ===========================================
 0x000  CTRL          RW     0x00000500 [0] ENABLE, [1] ROTATE, [4:2] RATE,
-                                       [6:5] PHASE, [10:8] MAX_TRIALS
+                                       [6:5] PHASE, [10:8] MAX_TRIALS,
+                                       [11] MARK_ERRORS
 0x004  SYNC_CFG      RW     0x00000043 [3:0] LOCK_COUNT, [7:4] LOSS_COUNT
 0x008  STATUS        RO     live       [0] DEC_READY, [1] RUNNING, [2] LOCKED,
                                        [3] SNAPSHOT_BUSY
@@ -148,7 +164,8 @@ offset name          access reset      fields
 
 The fields of CTRL and SYNC_CFG, and the values that act as others (RATE 5 to
 7, a PHASE beyond the cycle of the rate, MAX_TRIALS 0, 6 and 7, LOCK_COUNT
-below 3, LOSS_COUNT 0), are defined in the specification.
+below 3, LOSS_COUNT 0), are defined in the specification. MARK_ERRORS is
+described under Transport error indicator above.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -160,12 +177,19 @@ their writes.
 
 - While the decoder is disabled, it takes every pair it receives, so the
   pair that sets ENABLE is the configuration it starts with.
-- While it is enabled, a received pair changes only ENABLE. A pair that clears
-  ENABLE stops the decoder a few dec_clk cycles after the write, and its
-  other fields are applied at that point.
+- While it is enabled, a received pair changes only ENABLE and MARK_ERRORS.
+  A pair that clears ENABLE stops the decoder a few dec_clk cycles after the
+  write, and its other fields are applied at that point.
 - Enabling starts the whole decoder from its initial state, with the sync
   search in HUNT. To restart a running decoder, software clears ENABLE and
   sets it again.
+
+MARK_ERRORS changes output bytes only, so it is the one field that also acts
+while the decoder runs. The decoder takes it from every pair it receives, and
+the output stage samples it at the start of each packet together with the
+packet's error flag. A change therefore acts from the next whole packet and
+never within one. Which packets around the write take the new setting is
+given under Requests that meet.
 
 When the decoder stops, the FIFO, the pipeline and the codeword store are
 emptied. sym_ready falls one cycle after the stop, and a symbol taken in that
@@ -179,7 +203,9 @@ After presetn alone the decoder keeps its configuration, which can differ from
 what they read (STATUS.RUNNING and SYNC_INFO show the state of the decoder).
 Note that a write to SYNC_CFG alone then sends CTRL's reset value, whose
 ENABLE is 0, and so stops the decoder. Software that keeps the decoder running
-writes CTRL first.
+writes CTRL first. MARK_ERRORS follows these rules. After presetn alone the
+decoder goes on marking while CTRL reads 0 in bit 11, and a SYNC_CFG write
+alone sends MARK_ERRORS 0 with the rest of CTRL's reset value.
 
 Status, counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -236,6 +262,9 @@ Reset of dec_clk alone (dec_rst_n):
 - The decoder, its configuration, the counters and SYNC_INFO return to their
   reset values. After the release the decoder stays disabled until CTRL is
   written with ENABLE set.
+- The decoder's copy of MARK_ERRORS is cleared with the rest of the
+  configuration, so marking stops with the decoder. The field acts again only
+  once CTRL is written after DEC_READY has returned.
 - The APB keeps answering. While DEC_READY reads 0, writes to CTRL, SYNC_CFG
   and SNAPSHOT get pslverr, and CTRL and SYNC_CFG read their reset values.
   The other registers, the last snapshot copies among them, read as before.
@@ -252,7 +281,8 @@ Reset of pclk alone (presetn):
   completes.
 - IRQ_STATUS, IRQ_ENABLE and the snapshot copies return to their reset
   values, and CTRL and SYNC_CFG read theirs.
-- The decoder keeps running with its configuration, and it keeps counting.
+- The decoder keeps running with its configuration, and it keeps counting
+  and marking.
 - Interrupt events raised during the reset or in about six pclk cycles after
   its release are dropped, as is the answer to a snapshot requested before
   it.
@@ -278,10 +308,19 @@ register update in the completing cycle of a read   not seen, the read returns t
 IRQ_STATUS clear in the cycle an event sets the bit the event wins and the bit stays 1
 IRQ_ENABLE write in the cycle an event sets a bit   irq follows both from the same edge
 two CTRL or SYNC_CFG writes back to back            both pairs reach the decoder, in order
-CTRL or SYNC_CFG write while enabled                only ENABLE acts
+CTRL or SYNC_CFG write while enabled                only ENABLE and MARK_ERRORS act
 SYNC_CFG write after presetn alone, before any      sends CTRL's reset value, ENABLE is 0 and
 CTRL write                                          the decoder stops
 ENABLE cleared while a packet is being sent         the packet is cut and not counted
+MARK_ERRORS changed by a write while packets are    a packet whose sync byte was presented
+sent, ts_ready at 1                                 (ts_valid and ts_start) before the access
+                                                    phase began keeps the old setting. One
+                                                    whose sync byte leaves more than 20
+                                                    dec_clk cycles after the pclk edge that
+                                                    completes the write takes the new one.
+                                                    Order is free in between
+MARK_ERRORS changed while a sync byte waits for     the packet keeps the old setting
+ts_ready
 ENABLE cleared while a snapshot is pending          the snapshot completes, counters kept
 SNAPSHOT write while SNAPSHOT_BUSY is 1             OKAY, ignored
 SNAPSHOT, CTRL or SYNC_CFG write while DEC_READY    pslverr, nothing sent

@@ -420,6 +420,8 @@ registers, all      cfg_rate [2:0],   configuration, stable while run = 1
                     [3:0],
                     cfg_loss_count
                     [3:0]
+registers, output   cfg_mark_errors   MARK_ERRORS of the last received pair,
+                                      also while run = 1 (release 1.1)
 input_stage, all    step              a trellis step happens in this cycle
 input_stage, acs    bm [15:0]         BM11, BM10, BM01, BM00, 4 bits each
 acs, exchange,      decision [63:0],  d(s) and Delta(s) of the last step
@@ -898,3 +900,89 @@ static IR drop      0.842 mV (0.070 %) on VDD, 0.758 mV
 power, typical      69.6 mW, of which clock 22.8 mW, macros
                     12.7 mW, leakage 0.017 mW
 =================== ==========================================
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds one CTRL field, MARK_ERRORS (bit 11, reset 0), as a
+functional ECO on the signed database of release 1.0. With MARK_ERRORS at 0
+every port behaves exactly as in release 1.0.
+
+Function
+~~~~~~~~
+
+An MPEG-2 transport packet carries the transport_error_indicator in bit 7 of
+byte 1, the byte after the sync byte. Receivers downstream of a DVB-S decoder
+expect it set on a packet that could not be corrected, and many of them never
+see ts_error. While MARK_ERRORS is 1, a packet that leaves with ts_error set
+has that bit forced to 1 on ts_data. The OR is applied after correction and
+derandomization, as the byte enters the ts_data register, so a received 1
+stays 1 and the rest of the byte is unchanged. No other byte changes, and
+ts_error, the counters and the interrupts are the same at either setting.
+
+- ts_error needs MAX_TRIALS below 5 (see RS decoder). Marking therefore acts
+  only at MAX_TRIALS 1 to 4, and at the reset value 5 no packet is marked. A
+  packet that the fifth trial corrects wrongly leaves without ts_error and is
+  not marked.
+- MARK_ERRORS changes output bytes only, so it is the one CTRL field that also
+  takes effect while the decoder runs. This is a written exception to the
+  rule that a pair received while enabled changes only ENABLE.
+  ``cfg_mark_errors`` follows every pair that the configuration receiver
+  writes, whether the decoder runs or not.
+- ``output_stage`` samples ``cfg_mark_errors`` at each packet start, together
+  with the packet's uncorrectable flag, into one flag per packet. The flag
+  forces bit 7 of the byte that leaves after the sync byte. A change therefore
+  acts from the next whole packet and never within one. The timing that this
+  gives at the ports is stated in ``interface.rst``.
+- The field is held in pclk beside the CTRL and SYNC_CFG pair and crosses with
+  it, so it follows the reset rules of the other fields. presetn alone leaves
+  the decoder marking while CTRL reads 0 in bit 11, and dec_rst_n alone clears
+  the dec_clk copy with the rest of the configuration.
+
+The model takes MARK_ERRORS in its configuration and applies the rule to the
+packets it delivers. Its check decodes again, with MARK_ERRORS 1, every case
+segment that has an uncorrectable packet or a fifth trial, and compares the
+packets with the rule applied to the expected bytes. The marking case has
+uncorrectable packets in runs at MAX_TRIALS 4, and its first two packets are
+sent with the indicator already set, the second of them being corrected.
+
+The ECO
+~~~~~~~
+
+The frozen design is not touched. ``rtl/``, ``tb/``, ``model/`` and
+``tests/cases/`` stay as release 1.0, and the change to them is the one patch
+``eco/tei.patch``, which ``make tei-src`` applies to a copy in
+``build/tei/src``. The ECO's bench, coverage and mutants run on that copy,
+and its RTL is synthesized with release 1.0's settings into the reference
+netlist, the target of sign-off's equivalence check. The 1.0 flow scripts and
+constraints are not edited, so ``make`` rebuilds release 1.0's database as
+before, and the ECO stage (``flow/tei.tcl``) starts from it.
+
+- The logical difference is written in ``eco/tei_logic.v``, in terms of
+  release 1.0's registers and ports: the next states of the four new
+  registers, and the new next states of ``ts_data[7]`` and
+  ``apb_prdata[11]`` as release 1.0's next state ORed with the new term.
+  Yosys maps it to the kit's cells (``eco/tei_logic.ys``).
+- The stage creates the four registers with the reference netlist's names
+  (``mark_errors_hold``, ``mark_errors_capture``, ``mark_errors_written``,
+  ``mark_flag``), the mapped cells, a buffer and a diode for
+  ``apb_pwdata[11]`` as the route stage gives every used input, and a tie
+  cell for the reset pin of ``mark_errors_hold``, which has no reset in the
+  RTL. Each input of the logic takes the net of its register's or port's
+  buffer tree nearest to the cell that has room under the fanout limit of 8.
+- Each new register hangs on a clock leaf of its sibling's tree with room
+  under the fanout limit, and on the sibling's reset and scan-enable trees.
+  It goes into the nearest scan link whose two ends are registers of its own
+  clock, so the pclk bit sits between two pclk registers of chain 7, each
+  dec_clk bit between two dec_clk registers, and no lockup latch is added.
+- Every cell of release 1.0 is locked while the new cells are legalized into
+  free sites, one site kept free on each side.
+- Only the nets on new cells are routed, with the nets whose wires ran over
+  the new cells' pins on Metal1 and Metal2. Every other net is held as
+  special wires (``flow/tei_route.tcl``): its shapes and patches are copied
+  exactly, its own wire is detached during the route and compared shape by
+  shape afterwards. The method and why a plain detailed route fails are in
+  run tei_route_trial.
+- The stage fails on a routing marker or antenna left, on a held net whose
+  wire changed, and on a touched net that the extraction leaves without
+  parasitics or with some of its pins unreached.

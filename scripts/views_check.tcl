@@ -1,8 +1,15 @@
 set view [expr {[info exists ::env(CHECK_VIEW)] ? $::env(CHECK_VIEW) : "eco"}]
 set work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "/tmp"}]
-set views $::env(FLOW_WORK)/views
+set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : "$::env(FLOW_WORK)/views"}]
 set corners {slow typ fast}
 set failures 0
+
+# Release 1.1 writes a Liberty view for each mode and corner, with the
+# supplies as pg_pin groups, and each view is also read by the strict
+# reader of scripts/liberty_fix.py. Release 1.0 has one func view a corner.
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : ""}]
+set strict [expr {$mode ne ""}]
+set prefix [expr {$strict ? "glasswort_fec_${mode}_" : "glasswort_fec_"}]
 
 proc judge {name condition detail} {
     global failures
@@ -58,7 +65,13 @@ puts "views_check: $views against $database"
 
 set files [list {*}$kit_lefs {*}$sram_lefs $abstract $netlist $database]
 foreach corner $corners {
-    lappend files $views/glasswort_fec_$corner.lib
+    lappend files $views/$prefix$corner.lib
+}
+if {$strict} {
+    lappend files $views/glasswort_fec.gds $views/glasswort_fec_$mode.sdc
+    foreach corner $corners {
+        lappend files $views/glasswort_fec_$corner.spef
+    }
 }
 set missing {}
 foreach file $files {
@@ -287,24 +300,60 @@ dict for {name mterm} $signal_pins {
         lappend outputs $name
     }
 }
+set power {}
+set ground {}
+dict for {name mterm} $supply_pins {
+    if {[$mterm getSigType] eq "POWER"} {
+        lappend power $name
+    } else {
+        lappend ground $name
+    }
+}
 set loaded {}
 foreach corner $corners {
-    set file $views/glasswort_fec_$corner.lib
+    set file $views/$prefix$corner.lib
+    set library [file rootname [file tail $file]]
+
+    # STRICT READER
+    # OpenSTA takes a missing semicolon and a supply given as a signal pin
+    # without a word, so each view is read once more by liberty-parser.
+    if {$strict} {
+        if {![info exists ::env(CHECK_PYTHON)]} {
+            judge "$corner liberty syntax" 0 "CHECK_PYTHON names no Python with liberty-parser"
+        } else {
+            set status [catch {exec $::env(CHECK_PYTHON) [file dirname [info script]]/liberty_fix.py check $file \
+                --power {*}$power --ground {*}$ground 2>@1} output]
+            set lines [lsearch -all -inline -not [split [string trimright $output] "\n"] "child process exited abnormally"]
+            foreach line [lrange $lines 0 end-1] {
+                puts $line
+            }
+            set faults [expr {[regexp {, (\d+ faults)$} [lindex $lines end] -> count] ? $count : [lindex $lines end]}]
+            judge "$corner liberty syntax" {$status == 0} "strict read of [file tail $file], $faults"
+        }
+    }
+
     if {[catch {read_liberty -corner $corner $file} message]} {
         judge "$corner liberty" 0 "$file does not load, $message"
         continue
     }
-    set cell [get_lib_cells -quiet glasswort_fec_$corner/glasswort_fec]
-    judge "$corner liberty" {[llength $cell] == 1} "library glasswort_fec_$corner, cell glasswort_fec [expr {[llength $cell] ? "found" : "missing"}]"
+    set cell [get_lib_cells -quiet $library/glasswort_fec]
+    judge "$corner liberty" {[llength $cell] == 1} "library $library, cell glasswort_fec [expr {[llength $cell] ? "found" : "missing"}]"
     if {[llength $cell] != 1} {
         continue
     }
     lappend loaded $corner
 
     set lib_ports {}
-    foreach pin [get_lib_pins -quiet glasswort_fec_$corner/glasswort_fec/*] {
+    foreach pin [get_lib_pins -quiet $library/glasswort_fec/*] {
         if {![$pin is_bus]} {
             dict set lib_ports [get_property $pin name] $pin
+        }
+    }
+    # pg_pin groups are not listed by get_lib_pins
+    foreach name [dict keys $supply_pins] {
+        set port [$cell find_liberty_port $name]
+        if {![dict exists $lib_ports $name] && $port ne "NULL"} {
+            dict set lib_ports $name $port
         }
     }
     set absent {}
@@ -319,13 +368,26 @@ foreach corner $corners {
     }
     judge "$corner liberty ports" {[llength $absent] == 0 && [llength $differing] == 0} \
         "[dict size $lib_ports] ports, [llength $absent] abstract pins missing[named $absent], [llength $differing] directions differ[named $differing]"
-    foreach name [dict keys $supply_pins] {
-        if {[dict exists $lib_ports $name] && ![[dict get $lib_ports $name] is_pwr_gnd]} {
-            puts "INFO $corner liberty gives $name as a signal pin (direction [get_property [dict get $lib_ports $name] direction]), not a pg_pin"
+    set not_supplies {}
+    dict for {name mterm} $supply_pins {
+        if {![dict exists $lib_ports $name]} {
+            lappend not_supplies $name
+            continue
+        }
+        set port [dict get $lib_ports $name]
+        if {![$port is_pwr_gnd] && !$strict} {
+            puts "INFO $corner liberty gives $name as a signal pin (direction [get_property $port direction]), not a pg_pin"
+        }
+        if {![$port is_pwr_gnd] || [string toupper [get_property $port direction]] ne [$mterm getSigType]} {
+            lappend not_supplies $name
         }
     }
+    if {$strict} {
+        judge "$corner liberty supply pins" {[llength $not_supplies] == 0} \
+            "[expr {[dict size $supply_pins] - [llength $not_supplies]}] of [dict size $supply_pins] are pg_pins of the abstract's type[named $not_supplies]"
+    }
 
-    set clock [get_lib_pins -quiet glasswort_fec_$corner/glasswort_fec/dec_clk]
+    set clock [get_lib_pins -quiet $library/glasswort_fec/dec_clk]
     judge "$corner dec_clk" {[llength $clock] == 1 && [get_property $clock is_clock]} \
         [expr {[llength $clock] ? "is_clock [get_property $clock is_clock]" : "no pin dec_clk"}]
 
