@@ -17,3 +17,21 @@ glasswort_fec,setup_slack_ns,0.386399
 glasswort_fec,synth_cells,66556
 glasswort_fec,timed_endpoints,34798
 glasswort_fec,wire_length_um,3.61048e+06
+glasswort_fec_tei,bench_cycles,48163
+glasswort_fec_tei,bench_decoded_bits_per_cycle,1
+glasswort_fec_tei,bench_fifth_trial_codewords,1
+glasswort_fec_tei,bench_symbols_dropped,0
+glasswort_fec_tei,cell_area_um2,1.20508e+06
+glasswort_fec_tei,core_area_um2,3.2009e+06
+glasswort_fec_tei,die_area_um2,3.25608e+06
+glasswort_fec_tei,die_aspect_ratio,1.29803
+glasswort_fec_tei,excepted_endpoints,4456
+glasswort_fec_tei,exceptions,20
+glasswort_fec_tei,hold_slack_ns,0.026835
+glasswort_fec_tei,max_delays_ns,67.518
+glasswort_fec_tei,period_ns,7.518
+glasswort_fec_tei,power_mw,69.6381
+glasswort_fec_tei,setup_slack_ns,0.386504
+glasswort_fec_tei,synth_cells,66474
+glasswort_fec_tei,timed_endpoints,34820
+glasswort_fec_tei,wire_length_um,3.62027e+06
