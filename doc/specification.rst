@@ -986,3 +986,17 @@ before, and the ECO stage (``flow/tei.tcl``) starts from it.
 - The stage fails on a routing marker or antenna left, on a held net whose
   wire changed, and on a touched net that the extraction leaves without
   parasitics or with some of its pins unreached.
+
+Results
+~~~~~~~
+
+In run release_1.1 (clean checkout of b4b4a3a) both configurations ended
+SIGNOFF PASS in ``make signoff`` and at release. The ECO added 40 cells by
+sign-off's count (44 by the stage's, four of them diodes), moved and removed
+none, and rerouted 154 nets. Setup at the slow corner is +0.387 ns and hold
+at the fast corner +0.027 ns, as in release 1.0. The new next state of
+``ts_data[7]`` is the worst path at the typical and fast corners (+1.728 ns
+and +2.301 ns, against +1.898 ns and +2.452 ns before), and ts_start, whose
+register feeds the new logic, keeps 2.451 ns of its 4.0 ns output budget.
+The clock tree's insertion delay and skew are 2.542 ns and 0.351 ns on the
+flow's extraction (0.346 ns before). ``runs/release_1.1.rst`` has the rest.

@@ -19,7 +19,14 @@ routing check on the ECO database (289 open clock nets); its hold figure is
 sign-off's at the fast corner on that database. signoff_m7f is sign-off on
 the final stage's database of the same build. release_1.0 is ``signoff run
 --release`` after ``make signoff`` in a clean checkout of eb34324, on the ECO
-stage's database.
+stage's database. tei_route_trial gives sign-off's slacks on release 1.0's
+database with four nets routed again by the held-net method, and the
+router's markers. tei_m1 gives the flow's estimates at the end of the ECO
+stage of release 1.1 and the router's markers; its sign-off checks are in
+its record. release_1.1 is ``signoff run --release`` of
+``signoff/glasswort_fec_tei.toml`` after ``make signoff`` in a clean checkout
+of b4b4a3a, on the ECO database of release 1.1; release 1.0's figures in
+the same run equal release_1.0's.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -41,6 +48,9 @@ signoff_m7            2799b83  sign-off  n/a      n/a     -0.009 0        n/a   
 signoff_m7f           2799b83  sign-off  +0.386   0       +0.027 0        0     1,204,464
 signoff_m8            ac24465  sign-off  +0.386   0       +0.027 0        0     1,204,464
 release_1.0           eb34324  release   +0.386   0       +0.027 0        0     1,204,464
+tei_route_trial       b4b4a3a  route     +0.386   0       +0.027 n/a      0     n/a
+tei_m1                b4b4a3a  ECO       +0.39    0       +0.03  n/a      0     n/a
+release_1.1           b4b4a3a  release   +0.387   0       +0.027 0        0     1,205,081
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):

@@ -75,5 +75,8 @@ open nets           0            0
 routing markers     0            0
 =================== ============ ===============
 
-The method was taken for the ECO stage (run tei_m1). Not checked in this
-trial: DRC and LVS of a GDS, antennas, and nets with more than four pins.
+The method was taken for the ECO stage (run tei_m1). The trial ran with
+the first state of ``flow/tei_route.tcl``, which did not yet copy the held
+wires' patches (RECT); its four nets met none, and run tei_m1 shows what
+that missed. Not checked in this trial: DRC and LVS of a GDS, antennas,
+and nets with more than four pins.
