@@ -22,13 +22,15 @@ a table of what must stay frozen. In a clean checkout of b4b4a3a,
 `make -j2 signoff` rebuilt release 1.0 (final netlist and Liberty views
 byte-identical to run release_1.0's), signed it off, applied the ECO and
 signed that off, both SIGNOFF PASS; `signoff run --release` then passed on
-both configurations (run release_1.1). No pending list remains.
+both configurations (run release_1.1), with the ECO's record committed
+as 3a2f4fa. No pending list remains.
 
 Release 1.0 (commit eb34324, run release_1.0) is the same block without the
 field. The RTL was frozen at commit edd6d35 and is locked at release 1.0.
 Commit b6c8a24 changed `rtl/registers.v` for a failing test (the
 synchronizer skew bench's registers run: presetn two dec_clk edges after a
-CTRL write stopped the decoder); both releases are of that RTL. The outline
+CTRL write stopped the decoder); release 1.0 is of that RTL, release 1.1
+of that RTL with `eco/tei.patch`. The outline
 is fixed: a 2,055.84 x 1,583.82 um die (1.298:1) around a 2,040.48 x
 1,568.70 um core, sized at the freeze from the 1,034,665 um2 of cells after
 scan replacement and the 437,806 um2 of macros at 46 % starting
