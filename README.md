@@ -126,9 +126,8 @@ The test command, which CI runs through `.ci/run`, is `make ci`: the sign-off
 checks lock, design, bench, coverage and mutants of release 1.0 and then of
 release 1.1 (on the patched copy of the sources), then the flow through
 placement, the floorplan check and `signoff run --early` on the placed
-database: 15 minutes 35 seconds in all from a clean checkout of b4b4a3a
-with an empty HOME on a 15-core machine that was also running the release
-build, with `.ci/run` at low priority.
+database: 14 minutes 31 seconds in all from a clean checkout of 3af2231
+with an empty HOME on a 15-core machine (47 passed, 0 failed).
 
 `make signoff` runs, after placement, `stitch cts route fill final eco`,
 then `views` (GDS, abstract LEF, Liberty for the slow, typical and fast
