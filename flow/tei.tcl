@@ -285,7 +285,6 @@ foreach {key name clock sibling} $registers {
     set flop [new_cell sg13g2_sdfrbpq_1 [escaped $name] [$sibling_inst getLocation]]
     set register($key) $flop
     set register_sibling($key) $sibling_inst
-    set register_clock($key) $clock
     set register_q($key) [new_net [escaped [regsub {\$.*$} $name ""]]]
     [$flop findITerm Q] connect $register_q($key)
     set register_d($key) [new_net "tei_${key}_next"]
@@ -443,15 +442,17 @@ dict for {port spec} $inputs {
     }
     dict set port_nets $port $net
 }
-foreach {port key} {hold_next hold capture_next capture written_next written mark_flag_next flag} {
-    dict set port_nets $port $register_d($key)
-}
-foreach {port name} [list prdata_11_next $prdata_11 ts_data_7_next $ts_data_7] {
-    set net [new_net "tei_$port"]
-    set d [[find_inst $name] findITerm D]
-    $d disconnect
-    $d connect $net
-    dict set port_nets $port $net
+dict for {port spec} $outputs {
+    lassign $spec kind name
+    if {$kind eq "new"} {
+        dict set port_nets $port $register_d($name)
+    } else {
+        set net [new_net "tei_$port"]
+        set d [[find_inst $name] findITerm D]
+        $d disconnect
+        $d connect $net
+        dict set port_nets $port $net
+    }
 }
 
 dict for {instance cell} $gate_pins {
@@ -543,21 +544,25 @@ foreach {key name clock sibling} $registers {
 global_connect
 
 # PLACEMENT
-# Every cell of release 1.0 is locked, so only the new cells move into free
-# sites. A new cell keeps a site free on each side, since abutting flops
-# left pins without an access point before (DRT-1231).
-set locked {}
-foreach inst [$block getInsts] {
-    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Every other cell is locked, so only the cells given move into free sites.
+# A new cell keeps a site free on each side, since abutting flops left pins
+# without an access point before (DRT-1231).
+proc legalize {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -instances [lmap inst $cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
 }
-set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+
+legalize $new_cells
 check_placement -verbose
 puts "tei: [llength $new_cells] cells added"
 
@@ -578,8 +583,10 @@ foreach net [dict values $touched] {
     }
 }
 puts "tei: [dict size $touched] nets touched"
-write_def $work/tei_held.def
-set blocking [nets_over $new_cells $touched [wire_patches $work/tei_held.def]]
+# The held nets' patches do not change until the first route, so one read
+# serves the search below and that route.
+set patches [block_patches]
+set blocking [nets_over $new_cells $touched $patches]
 foreach net [dict values $blocking] {
     odb::dbWire_destroy [$net getWire]
     dict set touched [$net getName] $net
@@ -594,8 +601,8 @@ proc marker_count {report} {
     return $count
 }
 
-proc route_touched {touched report} {
-    set held [hold_nets $touched]
+proc route_touched {touched report patches} {
+    set held [hold_nets $touched $patches]
     clear_access_points
     detailed_route -output_drc $report -droute_end_iter 24 -verbose 1
     release_nets $held
@@ -607,7 +614,7 @@ proc route_touched {touched report} {
 }
 
 file delete -force $work/tei_drc.rpt
-route_touched $touched $work/tei_drc.rpt
+route_touched $touched $work/tei_drc.rpt $patches
 set markers [marker_count $work/tei_drc.rpt]
 set antennas [check_antennas -report_file $work/tei_antennas.rpt]
 puts "tei: $markers routing violations, $antennas antenna violations"
@@ -650,25 +657,14 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     set nets [add_diodes $work/tei_antennas.rpt]
     set diodes [lrange $new_cells $before end]
     global_connect
-    foreach inst [$block getInsts] {
-        if {$inst ni $diodes && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    set_placement_padding -instances [lmap inst $diodes {sta::find_instance [$inst getName]}] -left 1 -right 1
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
+    legalize $diodes
     foreach net [dict values $nets] {
         odb::dbWire_destroy [$net getWire]
         dict set touched [$net getName] $net
     }
     global_route -end_incremental
     puts "tei: antenna round $round, [llength $diodes] diodes on [dict size $nets] nets"
-    route_touched $nets $work/tei_drc.rpt
+    route_touched $nets $work/tei_drc.rpt [block_patches]
     set markers [marker_count $work/tei_drc.rpt]
     set antennas [check_antennas -report_file $work/tei_antennas.rpt]
     puts "tei: $markers routing violations, $antennas antenna violations"

@@ -10,8 +10,9 @@
 # destroys the wire of every net before it writes its own), and are
 # compared shape by shape after the route. The path iterator leaves out the
 # wires' patches (RECT), so they are read from a DEF of the block; without
-# them the route of run tei_m1 shorted a new wire to a Metal3 patch. Their global-route guides are
-# dropped, since the router rejects a guide of a special net (DRT-0218).
+# them the route of run tei_m1 shorted a new wire to a Metal3 patch. Their
+# global-route guides are dropped, since the router rejects a guide of a
+# special net (DRT-0218).
 
 proc wire_shapes {wire} {
     set shapes {}
@@ -64,10 +65,14 @@ proc wire_patches {def} {
     return $patches
 }
 
-proc hold_nets {touched} {
+# The patches of every net as the block stands now.
+proc block_patches {} {
     set def $::env(FLOW_WORK)/tei_held.def
     write_def $def
-    set patches [wire_patches $def]
+    return [wire_patches $def]
+}
+
+proc hold_nets {touched patches} {
     set tech [ord::get_db_tech]
     set held {}
     foreach net [[ord::get_db_block] getNets] {
@@ -170,31 +175,25 @@ proc nets_over {cells touched patches} {
         }
     }
     set found {}
-    set paths [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
     foreach net [[ord::get_db_block] getNets] {
         set wire [$net getWire]
         if {[$net isSpecial] || $wire eq "NULL" || [dict exists $touched [$net getName]]} {
             continue
         }
         set over 0
-        $paths begin $wire
-        while {!$over && [$paths getNextPath $path]} {
-            while {!$over && [$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$shape getVia]
-                    }
-                    set layer [[$via getBottomLayer] getName]
-                } else {
-                    set layer [[$shape getTechLayer] getName]
-                }
-                if {$layer in $layers} {
-                    set over [box_over $tiles $tile [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                }
+        foreach shape [wire_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape kind via x y
+                set layer [[$via getBottomLayer] getName]
+                set box [$via getBBox]
+                set bounds [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            } else {
+                lassign $shape layer_object x1 y1 x2 y2
+                set layer [$layer_object getName]
+                set bounds [list $x1 $y1 $x2 $y2]
+            }
+            if {!$over && $layer in $layers} {
+                set over [box_over $tiles $tile {*}$bounds]
             }
         }
         if {!$over && [dict exists $patches [$net getName]]} {

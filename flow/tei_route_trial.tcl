@@ -39,7 +39,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
 }
 
-set held [hold_nets $touched]
+set held [hold_nets $touched [block_patches]]
 clear_access_points
 detailed_route -output_drc $::env(FLOW_WORK)/trial_drc.rpt -droute_end_iter 24 -verbose 1
 release_nets $held
