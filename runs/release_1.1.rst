@@ -114,3 +114,9 @@ never reset, is argued port-invisible in the patched ``tb/README.rst``.
 
 What was not run: no top-level timing with the views, and the kit's extra
 DRC rules only inside ``make signoff``, not at release.
+
+After the release, commit 4ce7380 restructured ``flow/tei.tcl`` and
+``flow/tei_route.tcl`` (one legalization proc, the held nets' patches read
+once for the first route). ``make tei`` with it on the same release 1.0
+database gave ``tei.v``, ``tei.def`` and the three corner SPEF files
+byte-identical to this run's (the SPEF date lines aside) in 9.9 minutes.

@@ -23,7 +23,10 @@ a table of what must stay frozen. In a clean checkout of b4b4a3a,
 byte-identical to run release_1.0's), signed it off, applied the ECO and
 signed that off, both SIGNOFF PASS; `signoff run --release` then passed on
 both configurations (run release_1.1), with the ECO's record committed
-as 3a2f4fa. No pending list remains.
+as 3a2f4fa. Commit 4ce7380 restructured the ECO stage's scripts after the
+release without changing their result: `make tei` then gave a netlist, DEF
+and SPEF files byte-identical to run release_1.1's. No pending list
+remains.
 
 Release 1.0 (commit eb34324, run release_1.0) is the same block without the
 field. The RTL was frozen at commit edd6d35 and is locked at release 1.0.
