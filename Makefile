@@ -2,7 +2,7 @@ SHELL  := bash
 PYTHON ?= python3
 CONFIG := signoff/glasswort_fec.toml
 
-.PHONY: all cases model-check bench ci-function ci-function-tei ci-flow ci signoff signoff-1.0 clean
+.PHONY: all cases model-check bench ci-function ci-function-tei ci-flow ci-flow-compact ci signoff signoff-1.0 clean
 
 all: place
 
@@ -22,6 +22,7 @@ bench:
 include flow/flow.mk
 -include flow/backend.mk
 include eco/eco.mk
+include flow/compact/compact.mk
 
 # CONTINUOUS INTEGRATION
 ci-function:
@@ -33,16 +34,23 @@ ci-function-tei: tei-src
 ci-flow: place check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb
 
-ci: ci-function ci-function-tei ci-flow
+# The derivative is placed beside release 1.0; its function checks are
+# release 1.1's, on the same patched sources (ci-function-tei).
+ci-flow-compact: compact-place compact-check-floorplan
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/place.odb --out build/signoff/compact_early
+
+ci: ci-function ci-function-tei ci-flow ci-flow-compact
 
 # SIGN-OFF
 # From a clean checkout this rebuilds every stage of release 1.0 to the
 # final GDS, writes its hand-off views, runs the own checks and signs it
-# off, then does the same for the ECO of release 1.1 on that database.
+# off, then does the same for the ECO of release 1.1 on that database, and
+# for the compact derivative of release 1.2 from release 1.1's reference
+# netlist; with make -j2 the derivative's branch runs beside release 1.0's.
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?= -j 6
 
-signoff: signoff-1.0 signoff-tei
+signoff: signoff-1.0 signoff-tei signoff-compact
 
 signoff-1.0: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
 	signoff run $(CONFIG) -D view=$(SIGNOFF_VIEW) $(SIGNOFF_ARGS)

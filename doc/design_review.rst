@@ -135,3 +135,43 @@ E4   A pclk bit stitched to its nearest neighbour  medium   The ECO stage insert
      check does not allow, or race between the two          lockup latch.                                 hold at the fast
      trees in shift.                                                                                      corner in run tei_m1
 ==== ============================================= ======== ============================================= ====================
+
+Review of the compact derivative
+--------------------------------
+
+Release 1.2 adds ``glasswort_fec_compact``: release 1.1's function
+implemented again from release 1.1's reference netlist in an outline of at
+most 2,510,000 um2. The change was reviewed against the requirements, the
+plan's section on the derivative and the released design.
+
+==== ============================================= ======== ============================================= ====================
+id   failing case                                  severity fix                                           covered by
+==== ============================================= ======== ============================================= ====================
+C1   The released ECO stage reroutes the whole     high     The derivative's repair on the routed         run compact_route
+     block in a new session when it touches one             database (``flow/compact/repair.tcl``)        (the repair stage's
+     net; in run signoff_m7 six touched nets left           routes only its nets with release 1.1's       nets touched and
+     289 double-width clock nets open with no               held-net method and fails on a changed held   nets routed);
+     marker, and a new placement at 60 % is                 net, a marker, an antenna or an open touched  sign-off's routing,
+     likely to miss fast hold by a few ps.                  net.                                          parasitics and
+                                                                                                          slack in run
+                                                                                                          release_1.2
+C2   Generating the derivative's feed points       high     The derivative's settings, feed points and    run release_1.2
+     into ``signoff/glasswort_fec.power.toml``, or          floorplan check targets are files of its      (release 1.0's
+     changing ``flow/settings.tcl``, would change           own (``flow/compact/settings.tcl``,           eco.v and eco.def,
+     releases 1.0 and 1.1 and redo their stages;            ``signoff/glasswort_fec_compact.power.toml``, release 1.1's
+     the floorplan check has 46 % written in.               ``flow/compact/check_targets.tcl``), chosen   tei.v, tei.def and
+                                                            by the variables FLOW_SETTINGS,               SPEF byte-identical
+                                                            POWER_SOURCES and CHECK_TARGETS and by the    beside the
+                                                            folder of the derivative's stage scripts.     derivative)
+C3   Tie sharing moves the utilization count that  medium   The outline is sized from the count with a    the derivative's
+     the outline rests on: about 49,000 um2 of tie          tie cell for every tie load, as for release   floorplan check
+     cells shared at fanout 8 take the planned              1.0, and the starting utilization after the   (``make
+     core from 60 % to about 58.3 %.                        sharing is stated beside it.                  compact-check-floorplan``)
+C4   Local density near 72 % between the macro     medium   Placement density 0.78; the outline is        run compact_trial
+     rows, and Metal2 and Metal3 demand above the           judged by a trial global route of the         (usage and overflow
+     plan's figures (about 63 % and 59 % against            placement before the clock tree.              per layer, congestion
+     52 % and 49 % in release 1.0).                                                                       pictures)
+C5   CI past its 20 minute aim with a second       medium   The derivative's placement runs beside        CI time in the
+     placement and repeated function checks.                release 1.0's, and its function checks are    README
+                                                            release 1.1's on the same patched sources.
+==== ============================================= ======== ============================================= ====================

@@ -1,4 +1,7 @@
-source flow/settings.tcl
+# The flow settings and the targets are release 1.0's unless FLOW_SETTINGS
+# and CHECK_TARGETS name a derivative's.
+source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "flow/settings.tcl"}]
+source [expr {[info exists ::env(CHECK_TARGETS)] ? $::env(CHECK_TARGETS) : "flow/check_targets.tcl"}]
 set view [expr {[info exists ::env(CHECK_VIEW)] ? $::env(CHECK_VIEW) : "place"}]
 read_db $::env(FLOW_WORK)/$view.odb
 puts "check_floorplan: $view.odb"
@@ -43,19 +46,44 @@ foreach inst [$block getInsts] {
     }
 }
 set property [odb::dbDoubleProperty_find $block scan_cell_area_um2]
-judge "utilization setting" {$core_utilization == 0.46} "core_utilization $core_utilization"
+set target_percent [expr {100.0 * $target_utilization}]
+judge "utilization setting" {$core_utilization == $target_utilization} "core_utilization $core_utilization"
 if {$property eq "NULL"} {
     judge "starting utilization" 0 "the database has no scan_cell_area_um2 from scan.tcl"
 } else {
     set starting [expr {100.0 * ([$property getValue] + $macro_area) / $core_area}]
-    judge "starting utilization" {abs($starting - 46.0) <= 0.5} [format "%.2f %% after scan replacement, target 46 %%" $starting]
+    judge "starting utilization" {abs($starting - $target_percent) <= 0.5} \
+        [format "%.2f %% after scan replacement with a tie cell a load, target %.0f %%" $starting $target_percent]
+}
+
+# Where the placement shares tie cells, the starting utilization after the
+# sharing is stated beside the sizing count, and must lie below it.
+if {$tie_sharing} {
+    set shared [odb::dbDoubleProperty_find $block shared_tie_cell_area_um2]
+    set before [odb::dbIntProperty_find $block tie_cells_before_sharing]
+    set after [odb::dbIntProperty_find $block tie_cells_after_sharing]
+    if {$shared eq "NULL" || $before eq "NULL" || $after eq "NULL" || $property eq "NULL"} {
+        judge "tie sharing" 0 "the database has no tie sharing figures from the placement stage"
+    } else {
+        set after_sharing [expr {100.0 * ([$shared getValue] + $macro_area) / $core_area}]
+        judge "tie sharing" {[$after getValue] < [$before getValue] && $after_sharing < $starting} \
+            [format "tie cells %d -> %d, starting utilization %.2f %% after sharing (%.2f %% by the sizing count)" \
+                [$before getValue] [$after getValue] $after_sharing $starting]
+    }
 }
 puts [format "INFO placed utilization %.2f %% (cells without fill %.0f um2, macros %.0f um2, core %.0f um2)" \
     [expr {100.0 * ($placed_area + $macro_area) / $core_area}] $placed_area $macro_area $core_area]
 
 # OUTLINE
 set ratio [expr {$die_width / $die_height}]
-judge "outline" {abs($ratio - 1.3) <= 0.01} [format "die %.2f x %.2f um, ratio %.3f, target 1.3 east-west" $die_width $die_height $ratio]
+set die_area [expr {$die_width * $die_height}]
+judge "outline" {$ratio >= $target_ratio_min && $ratio <= $target_ratio_max} \
+    [format "die %.2f x %.2f um, ratio %.3f, target %.2f to %.2f east-west" $die_width $die_height $ratio $target_ratio_min $target_ratio_max]
+if {[info exists target_die_area]} {
+    judge "die area" {$die_area <= $target_die_area} [format "%.0f um2, at most %.0f um2" $die_area $target_die_area]
+} else {
+    puts [format "INFO die area %.0f um2" $die_area]
+}
 puts [format "INFO core %.2f x %.2f um" [microns [$core dx]] [microns [$core dy]]]
 
 # MACROS

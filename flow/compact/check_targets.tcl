@@ -1,0 +1,6 @@
+# FLOORPLAN CHECK TARGETS OF THE COMPACT DERIVATIVE (scripts/check_floorplan.tcl)
+set target_utilization 0.60      ;# sizing count after scan replacement, a tie cell a load, macros included
+set target_ratio_min 1.29        ;# die width over height, 1.3 east-west
+set target_ratio_max 1.31
+set target_die_area 2510000.0    ;# um2, at most
+set tie_sharing 1                ;# the placement shares tie cells; utilization after it is stated

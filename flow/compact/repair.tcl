@@ -1,0 +1,265 @@
+# REPAIR ON THE ROUTED DATABASE OF THE COMPACT DERIVATIVE
+# Setup and hold are repaired on the final stage's extraction. The nets
+# that the repair touches, and the nets that run over its new cells' pins,
+# are routed with release 1.1's held-net method (flow/tei_route.tcl):
+# every other net is held as special wires, so the router neither reads
+# nor rewrites it, and is compared shape by shape after the route. A plain
+# detailed route in a new session left 289 double-width clock nets open in
+# run signoff_m7. The stage fails on a router marker, an antenna, a held
+# net that changed, or a touched net that the extraction leaves open.
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+set_thread_count 8
+
+set ::flow_corners {slow typ fast}
+source $flow_dir/corners.tcl
+source $flow_dir/../tei_route.tcl
+set work $::env(FLOW_WORK)
+
+read_db $work/final.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+corner_rc
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal [join $routing_layers -] -clock [join $routing_layers -]
+set block [ord::get_db_block]
+
+foreach corner $::flow_corners {
+    read_spef -corner $corner $work/final_$corner.spef
+}
+puts "repair: before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# REPAIR
+# Setup with no margin, hold with 0.02 ns at every corner, with scan_en
+# and test_mode free so that the shift paths along the chains count too.
+set hold_margin 0.02
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $states
+}
+remove_fillers
+set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Cells that are new or have a new master.
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        lappend changed $inst
+        incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        incr resized
+    }
+}
+set removed 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+puts "repair: $added cells added, $resized resized, $removed removed"
+
+# PLACEMENT
+# Every other cell is locked, so only the changed cells move into free
+# sites, each with a site free on either side (DRT-1231 beside abutting
+# flops in release 1.0's ECO).
+proc legalize {cells} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $cells] > 0} {
+        set_placement_padding -instances [lmap inst $cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+legalize $changed
+check_placement -verbose
+
+# NETS TO ROUTE
+set touched {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set nets_touched [dict size $touched]
+set patches [block_patches]
+set blocking [nets_over $changed $touched $patches]
+foreach net [dict values $blocking] {
+    odb::dbWire_destroy [$net getWire]
+    dict set touched [$net getName] $net
+}
+puts "repair: $nets_touched nets touched, [dict size $blocking] more over the changed cells' pins, [dict size $touched] nets to route"
+global_route -end_incremental
+
+proc marker_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [llength [regexp -all -inline {violation type} [read $file]]]
+    close $file
+    return $count
+}
+
+proc route_touched {touched report patches} {
+    set held [hold_nets $touched $patches]
+    clear_access_points
+    detailed_route -output_drc $report -droute_end_iter 24 -verbose 1
+    release_nets $held
+    foreach net [dict values $touched] {
+        if {[$net getWire] eq "NULL"} {
+            error "repair: touched net [$net getName] has no wire after the route"
+        }
+    }
+}
+
+file delete -force $work/repair_drc.rpt
+if {[dict size $touched] > 0} {
+    route_touched $touched $work/repair_drc.rpt $patches
+}
+set markers [marker_count $work/repair_drc.rpt]
+set antennas [check_antennas -report_file $work/repair_antennas.rpt]
+puts "repair: $markers routing violations, $antennas antenna violations"
+
+# ANTENNAS
+# A diode beside each gate pin that check_antennas lists, and the nets with
+# diodes routed again, in up to three rounds.
+proc add_diodes {report} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_antennanp]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets {}
+    set diodes {}
+    set net "NULL"
+    foreach line [split $text "\n"] {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "repair: no net $name in the antenna report"
+            }
+        } elseif {[regexp {^\s+Pin: +(\S+)} $line -> pin]} {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL" || $net eq "NULL"} {
+                error "repair: no instance for $pin in the antenna report"
+            }
+            set diode [odb::dbInst_create $block $master "repair_diode_[incr ::diode_count]"]
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            lappend diodes $diode
+            dict set nets [$net getName] $net
+        }
+    }
+    return [list $diodes $nets]
+}
+set diode_count 0
+set diodes {}
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    global_route -start_incremental
+    lassign [add_diodes $work/repair_antennas.rpt] diodes nets
+    global_connect
+    legalize $diodes
+    foreach net [dict values $nets] {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+    }
+    global_route -end_incremental
+    puts "repair: antenna round $round, [llength $diodes] diodes on [dict size $nets] nets"
+    route_touched $nets $work/repair_drc.rpt [block_patches]
+    set markers [marker_count $work/repair_drc.rpt]
+    set antennas [check_antennas -report_file $work/repair_antennas.rpt]
+    puts "repair: $markers routing violations, $antennas antenna violations"
+}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# VIEWS
+write_db $work/repair.odb
+write_def $work/repair.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $work/repair.v
+write_corner_spefs $work/repair
+
+# OPEN NETS
+foreach corner $::flow_corners {
+    read_spef -corner $corner $work/repair_$corner.spef
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "repair: no count of partially annotated drivers in report_parasitic_annotation"
+}
+set unreached {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^ (\S+)/(\S+)$} $line -> driver pin]} {
+        set inst [$block findInst $driver]
+        if {$inst ne "NULL" && [dict exists $touched [[[$inst findITerm $pin] getNet] getName]]} {
+            lappend unreached "$driver/$pin"
+        }
+    }
+}
+puts "repair: $partial partially annotated drivers, [llength $unreached] touched nets without parasitics"
+
+# REPORT
+puts "repair: $added cells added, $resized resized, $removed removed, $diode_count antenna diodes"
+puts "repair: $nets_touched nets touched, [dict size $touched] nets routed"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# SHIFT HOLD ON THE CHAIN LINKS
+# Every scan input in shift mode, at each corner, on this extraction.
+read_sdc constraints/shift.sdc
+set links [get_pins -hierarchical */SCD]
+set worst ""
+foreach corner $::flow_corners {
+    set path [lindex [find_timing_paths -path_delay min -to $links -corner $corner -group_path_count 1] 0]
+    if {$path eq ""} {
+        error "repair: no shift hold path to a scan input at the $corner corner"
+    }
+    set slack [get_property $path slack]
+    puts [format "repair: shift hold on %d chain links, %s corner, worst %.3f ns at %s" [llength $links] $corner $slack \
+        [get_full_name [get_property $path endpoint]]]
+    if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+    }
+}
+if {$markers > 0 || $antennas > 0 || $partial > 0 || [llength $unreached] > 0 || $worst < 0} {
+    error "repair: $markers routing violations, $antennas antennas, $partial partial drivers,\
+        [llength $unreached] open touched nets, shift hold $worst ns"
+}
