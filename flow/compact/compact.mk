@@ -104,7 +104,7 @@ $(COMPACT_VIEWS)/glasswort_fec_shift_fast.lib: $(COMPACT_FLOW)/repair.gds $(call
 # OWN CHECKS ON THE DERIVATIVE
 COMPACT_OWN = FLOW_WORK=$(COMPACT_FLOW) FLOW_HOME=$(FLOW_HOME) CHECK_VIEW=repair openroad -exit -no_init -threads 4
 
-.PHONY: compact-checks compact-layout-check compact-clock-report compact-scan-flush compact-reset-x-check compact-views-check signoff-compact
+.PHONY: compact-checks compact-shift-hold compact-layout-check compact-clock-report compact-scan-flush compact-reset-x-check compact-views-check signoff-compact
 
 compact-layout-check: $(COMPACT_FLOW)/repair.odb scripts/check_floorplan.tcl $(COMPACT_DIR)/check_targets.tcl
 	CHECK_VIEW=repair $(COMPACT_CHECK) scripts/check_floorplan.tcl
@@ -125,7 +125,11 @@ compact-views-check: compact-views scripts/views_check.tcl scripts/liberty_fix.p
 	        FLOW_WORK=$(COMPACT_FLOW) FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads 4 scripts/views_check.tcl || exit 1; \
 	done
 
-compact-checks: compact-layout-check compact-clock-report compact-scan-flush compact-reset-x-check compact-views-check
+# Shift hold on every chain link of the new placement, at each corner.
+compact-shift-hold: $(COMPACT_FLOW)/repair.odb $(COMPACT_DIR)/shift_hold.tcl
+	$(COMPACT_OWN) $(COMPACT_DIR)/shift_hold.tcl
+
+compact-checks: compact-layout-check compact-clock-report compact-scan-flush compact-reset-x-check compact-views-check compact-shift-hold
 
 # LAYOUT PICTURE
 $(COMPACT_FLOW)/repair.png: $(COMPACT_FLOW)/repair.odb $(call stamp,scripts/layout_picture.py)

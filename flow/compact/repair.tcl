@@ -78,9 +78,13 @@ puts "repair: $added cells added, $resized resized, $removed removed"
 # sites, each with a site free on either side (DRT-1231 beside abutting
 # flops in release 1.0's ECO).
 proc legalize {cells} {
+    set moving {}
+    foreach inst $cells {
+        dict set moving [$inst getName] 1
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {$inst ni $cells && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -242,24 +246,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# SHIFT HOLD ON THE CHAIN LINKS
-# Every scan input in shift mode, at each corner, on this extraction.
-read_sdc constraints/shift.sdc
-set links [get_pins -hierarchical */SCD]
-set worst ""
-foreach corner $::flow_corners {
-    set path [lindex [find_timing_paths -path_delay min -to $links -corner $corner -group_path_count 1] 0]
-    if {$path eq ""} {
-        error "repair: no shift hold path to a scan input at the $corner corner"
-    }
-    set slack [get_property $path slack]
-    puts [format "repair: shift hold on %d chain links, %s corner, worst %.3f ns at %s" [llength $links] $corner $slack \
-        [get_full_name [get_property $path endpoint]]]
-    if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-    }
-}
-if {$markers > 0 || $antennas > 0 || $partial > 0 || [llength $unreached] > 0 || $worst < 0} {
+if {$markers > 0 || $antennas > 0 || $partial > 0 || [llength $unreached] > 0} {
     error "repair: $markers routing violations, $antennas antennas, $partial partial drivers,\
-        [llength $unreached] open touched nets, shift hold $worst ns"
+        [llength $unreached] open touched nets"
 }
