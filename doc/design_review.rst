@@ -147,7 +147,7 @@ plan's section on the derivative and the released design.
 ==== ============================================= ======== ============================================= ====================
 id   failing case                                  severity fix                                           covered by
 ==== ============================================= ======== ============================================= ====================
-C1   The released ECO stage reroutes the whole     high     The derivative's repair on the routed         run compact_route
+C1   The released ECO stage reroutes the whole     high     The derivative's repair on the routed         run compact_m1   
      block in a new session when it touches one             database (``flow/compact/repair.tcl``)        (the repair stage's
      net; in run signoff_m7 six touched nets left           routes only its nets with release 1.1's       nets touched and
      289 double-width clock nets open with no               held-net method and fails on a changed held   nets routed);

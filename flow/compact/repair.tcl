@@ -46,6 +46,163 @@ proc cell_states {} {
 remove_fillers
 set before [cell_states]
 global_route -start_incremental
+
+# FIXES ON THE EXTRACTED ROUTES
+# Nets whose pins are connected anew here are routed with the rest.
+set relinked {}
+
+# Scan links. Where a chain passes from one clock to the other, release
+# 1.0's stitching puts a lockup latch after the last flop of the first
+# domain. On this placement that flop was a synchronizer's first stage in
+# chain 7 (u_registers.u_apb_ready_sync.stage1), whose output then fed the
+# latch besides its second stage, which sign-off's crossings check rejects.
+# Such a first stage changes places in the chain with the flop before it,
+# so that the latch takes the other flop's output; no cell moves.
+proc first_stage {inst} {
+    return [regexp {(^|[./])stage1\y} [$inst getName]]
+}
+proc scan_driver {inst} {
+    set net [[$inst findITerm SCD] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        return ""
+    }
+    return [[$net getFirstOutput] getInst]
+}
+foreach latch [$block getInsts] {
+    if {![string match sg13g2_dllrq_* [[$latch getMaster] getName]]} continue
+    set stage [[[[$latch findITerm D] getNet] getFirstOutput] getInst]
+    if {[$stage findITerm SCD] eq "NULL" || ![first_stage $stage]} continue
+    set previous [scan_driver $stage]
+    if {$previous eq "" || [$previous findITerm SCD] eq "NULL" || [first_stage $previous]} {
+        error "repair: [$stage getName] feeds [$latch getName], and the flop before it cannot take its place"
+    }
+    set into [[$previous findITerm SCD] getNet]
+    set stage_out [[$stage findITerm Q] getNet]
+    set previous_out [[$previous findITerm Q] getNet]
+    [$stage findITerm SCD] disconnect
+    [$stage findITerm SCD] connect $into
+    [$previous findITerm SCD] disconnect
+    [$previous findITerm SCD] connect $stage_out
+    [$latch findITerm D] disconnect
+    [$latch findITerm D] connect $previous_out
+    set gate [[$latch findITerm GATE_N] getNet]
+    set clock [[$previous findITerm CLK] getNet]
+    if {$gate ne $clock} {
+        [$latch findITerm GATE_N] disconnect
+        [$latch findITerm GATE_N] connect $clock
+        dict set relinked [$gate getName] $gate
+        dict set relinked [$clock getName] $clock
+    }
+    foreach net [list $into $stage_out $previous_out] {
+        dict set relinked [$net getName] $net
+    }
+    puts "repair: scan link, [$stage getName] and [$previous getName] change places before [$latch getName]"
+}
+
+# Clock slew at the registers. Sign-off holds it to 150 ps at the typical
+# corner. In run compact_m1 a walk_clk leaf buffer north of survivor bank 2
+# drove six registers in the channel south of the bank, at 226.6 ps at the
+# typical corner and 0.277 ns at the slow corner; every other register saw
+# under 0.12 ns at the slow corner. A leaf net with a register over 0.15 ns
+# at its worst corner gets a buffer of its own beside its registers.
+set clock_slew_limit 0.15
+set clock_buffers 0
+foreach db_net [sta::find_all_clk_nets] {
+    if {[$db_net getFirstOutput] eq "NULL"} continue
+    set sinks {}
+    set slow 0
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm SCD] eq "NULL" && ![string match sg13g2_dllrq_* [[$inst getMaster] getName]]} continue
+        lappend sinks $iterm
+        set pin [sta::find_pin [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]]
+        if {[get_property $pin slew_max] > $clock_slew_limit} {
+            set slow 1
+        }
+    }
+    if {!$slow} continue
+    set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name "clock_slew_[incr clock_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${name}_buffer"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm X] connect $branch
+    dict set relinked [$db_net getName] $db_net
+    puts "repair: clock net [$db_net getName], [llength $sinks] registers behind ${name}_buffer"
+}
+
+# Slew at data pins over a library's limit below the flow's 1.0 ns (the
+# survivor banks' A_DIN take 0.6 ns at the slow corner and 0.38 ns at the
+# fast one). In run compact_m1 six of them saw 0.65 to 0.70 ns at the slow
+# corner on nets that ran 830 um across the bank rows to two banks; a
+# buf_16 in place of their buf_8 drivers still left 0.40 ns at the fast
+# corner. Each such net gets a repeater beside its loads, which then drives
+# them. Pins over the flow's own 1.0 ns alone are reported.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+            lappend found [list $pin $limit $slew]
+        }
+    }
+    return $found
+}
+set repeaters 0
+set repeated {}
+set flow_only 0
+foreach violator [slew_violators] {
+    lassign $violator pin limit slew
+    if {$limit >= $max_transition} {
+        incr flow_only
+        continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+    if {![dict exists $repeated [$net getName]]} {
+        dict set repeated [$net getName] [list $net $pin $limit $slew]
+    }
+}
+foreach {name entry} $repeated {
+    lassign $entry net pin limit slew
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set name "slew_repeater_[incr repeaters]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    puts "repair: $pin at $slew ns (limit $limit), [llength $loads] loads of [$net getName] behind $name"
+}
+puts "repair: $clock_buffers clock buffers and $repeaters repeaters for slew; $flow_only pins over the flow's $max_transition ns alone"
+
+# TIMING
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin
@@ -113,6 +270,14 @@ foreach inst $changed {
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+}
+dict for {name net} $relinked {
+    if {![$net isSpecial]} {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set touched $name $net
     }
 }
 set nets_touched [dict size $touched]
@@ -238,6 +403,20 @@ foreach line [split $annotation "\n"] {
 }
 puts "repair: $partial partially annotated drivers, [llength $unreached] touched nets without parasitics"
 
+# SLEW ON THE NEW EXTRACTION
+set library_slews 0
+set flow_slews 0
+foreach violator [slew_violators] {
+    lassign $violator pin limit slew
+    if {$limit < $max_transition} {
+        puts "repair: $pin at $slew ns against the library's $limit ns"
+        incr library_slews
+    } else {
+        incr flow_slews
+    }
+}
+puts "repair: $library_slews pins over a library's slew limit, $flow_slews over the flow's $max_transition ns alone"
+
 # REPORT
 puts "repair: $added cells added, $resized resized, $removed removed, $diode_count antenna diodes"
 puts "repair: $nets_touched nets touched, [dict size $touched] nets routed"
@@ -246,7 +425,7 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-if {$markers > 0 || $antennas > 0 || $partial > 0 || [llength $unreached] > 0} {
+if {$markers > 0 || $antennas > 0 || $partial > 0 || [llength $unreached] > 0 || $library_slews > 0} {
     error "repair: $markers routing violations, $antennas antennas, $partial partial drivers,\
-        [llength $unreached] open touched nets"
+        [llength $unreached] open touched nets, $library_slews pins over a library's slew limit"
 }
