@@ -17,6 +17,24 @@ glasswort_fec,setup_slack_ns,0.386399
 glasswort_fec,synth_cells,66556
 glasswort_fec,timed_endpoints,34798
 glasswort_fec,wire_length_um,3.61048e+06
+glasswort_fec_compact,bench_cycles,48163
+glasswort_fec_compact,bench_decoded_bits_per_cycle,1
+glasswort_fec_compact,bench_fifth_trial_codewords,1
+glasswort_fec_compact,bench_symbols_dropped,0
+glasswort_fec_compact,cell_area_um2,1.15957e+06
+glasswort_fec_compact,core_area_um2,2.45536e+06
+glasswort_fec_compact,die_area_um2,2.50373e+06
+glasswort_fec_compact,die_aspect_ratio,1.30098
+glasswort_fec_compact,excepted_endpoints,4458
+glasswort_fec_compact,exceptions,20
+glasswort_fec_compact,hold_slack_ns,0.021566
+glasswort_fec_compact,max_delays_ns,67.518
+glasswort_fec_compact,period_ns,7.518
+glasswort_fec_compact,power_mw,69.2131
+glasswort_fec_compact,setup_slack_ns,0.111164
+glasswort_fec_compact,synth_cells,66474
+glasswort_fec_compact,timed_endpoints,34821
+glasswort_fec_compact,wire_length_um,3.29331e+06
 glasswort_fec_tei,bench_cycles,48163
 glasswort_fec_tei,bench_decoded_bits_per_cycle,1
 glasswort_fec_tei,bench_fifth_trial_codewords,1
