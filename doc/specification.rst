@@ -1000,3 +1000,103 @@ and +2.301 ns, against +1.898 ns and +2.452 ns before), and ts_start, whose
 register feeds the new logic, keeps 2.451 ns of its 4.0 ns output budget.
 The clock tree's insertion delay and skew are 2.542 ns and 0.351 ns on the
 flow's extraction (0.346 ns before). ``runs/release_1.1.rst`` has the rest.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds a derivative, ``glasswort_fec_compact``, with release 1.1's
+function at 133 MHz in an outline of at most 2,510,000 um2, for a chip that
+has no 3.26 mm2 slot. It is a new implementation from synthesis on, not an
+ECO. Releases 1.0 and 1.1 stay as they are and are built from the same
+checkout with the same result.
+
+What stays
+~~~~~~~~~~
+
+The function is release 1.1's: the frozen sources with ``eco/tei.patch``
+(``build/tei/src``), with the same bench, model, cases and constraints, and
+the reference netlist is release 1.1's, the patched sources synthesized with
+release 1.0's settings. Seven SRAMs, EXCHANGE_DEPTH 12, full scan in eight
+chains and the clock gates are as in release 1.0, and so is every target of
+the requirements: the clocks, modes, uncertainties and OCV, the port budgets
+and pin sides, the clock pin at the southwest corner, insertion delay and
+skew, the layers, the static IR drop, DRC, LVS and antennas. The
+derivative's own targets are the die area (at most 2,510,000 um2), the
+aspect ratio (1.29 to 1.31, long side east-west) and the power on the
+workload run at the typical corner (at most release 1.1's 69.64 mW).
+
+Outline
+~~~~~~~
+
+The outline is sized as release 1.0's was, from the cells after scan
+replacement with a tie cell for every tie load and the macros, here at 60 %
+over the core. The reference netlist gives 1,035,338 um2 of cells with
+7,649 scan flip-flops and 437,806 um2 of macros, so the core is 1,789.44 x
+1,372.14 um and the die 1,804.80 x 1,387.26 um (2,503,727 um2, 1.301:1),
+77 % of release 1.1's die (run compact_trial). The macro arrangement is
+release 1.0's: the two 256x64 macros flush with the north edge with 220.48
+um between them for the APB pins, the four survivor banks in two rows on
+the south edge with the channel between them and 140.48 um between banks 2
+and 3, the codeword memory on the east edge beside the RS decoder.
+
+The placement shares tie cells: loads of one constant within 50 um of a
+tie cell share it up to the kit's fanout limit of 8. That takes the 7,454
+tie cells to 1,115 and the starting utilization from 60.00 % by the sizing
+count to 58.12 %; the outline is not resized for it.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The derivative's stages are in ``flow/compact``: its own settings
+(``settings.tcl``: 60 %, the fixed core, placement density 0.78, the tie
+sharing, a 1.0 ns transition limit), links to release 1.0's stage scripts
+where a stage is the same (floorplan, scan, grid, stitch, clock tree,
+route, fill, final), and its own global placement with the tie sharing,
+placement, repair on the routed database and shift hold check. The stages
+run in ``build/compact/flow``, from a copy of release 1.1's reference
+synthesis. The feed points are generated for the derivative's grid, with
+release 1.0's strap pitch, into ``signoff/glasswort_fec_compact.power.toml``,
+and the floorplan check reads the derivative's targets
+(``flow/compact/check_targets.tcl``). Release 1.0's and 1.1's stamped
+inputs are not touched, so their stages are not redone.
+
+- Signal transitions are held to 1.0 ns at every corner in each repair of
+  the derivative, under the kit's 2.5 ns. Release 1.0's worst path ran
+  through a nor2b_1 whose input rose in 1.45 ns at the slow corner, a long
+  net behind a weak drive; in the trial route of the derivative the worst
+  paths were of that kind.
+- 1.0's upsizing is not carried over: each repair works on the new
+  placement's own paths.
+- The repair on the routed database (``flow/compact/repair.tcl``) works on
+  the final stage's extraction. It swaps a synchronizer's first stage that
+  would feed a lockup latch with the flop before it in the chain, gives a
+  clock leaf whose registers see over 0.15 ns of slew a buffer beside them,
+  gives a net over a library's slew limit a repeater beside its loads, then
+  repairs setup with no margin and hold with 0.02 ns. It routes the nets it
+  touches, with the nets that run over its new cells' pins, by release
+  1.1's held-net method: every other net is held as special wires and
+  compared shape by shape after the route. It fails on a marker, an
+  antenna, a changed held net, a touched net that the extraction leaves
+  open, or a pin still over a library's slew limit. Run compact_m1 gives
+  what each of these fixes met on the first routed database.
+- Shift hold is checked on every chain link at each corner
+  (``flow/compact/shift_hold.tcl``); the two links behind lockup latches,
+  between dec_clk and pclk, have no hold relation in ``shift.sdc`` and are
+  listed as such.
+
+Results
+~~~~~~~
+
+In run release_1.2 (clean checkout, commit 5e78ae8) the derivative ended
+SIGNOFF PASS in ``make signoff`` and at release, beside releases 1.0 and
+1.1, whose netlists, DEF and SPEF files were rebuilt byte-identical. The
+derivative's die is 2,503,727 um2 (1.301:1) against 3,256,081 um2. It holds
+75,723 placed cells (81,879 in release 1.1) in 1,159,570 um2, 65.05 % of
+the core with the macros; its wires are 3,293,310 um long against 3,620,270
+um. Setup at the slow corner is +0.111 ns, hold at the fast corner +0.022
+ns, and its power on the workload run at the typical corner is 69.21 mW
+against release 1.1's 69.64 mW, with the clock tree's share down from 22.9
+to 22.45 mW. The clock tree's insertion delay and skew are 2.506 ns and
+0.391 ns on the flow's extraction, and the static IR drop 0.929 mV
+(0.077 %). ``runs/compact_trial.rst``, ``runs/compact_m1.rst`` and
+``runs/release_1.2.rst`` have the rest.

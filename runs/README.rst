@@ -26,7 +26,14 @@ stage of release 1.1 and the router's markers; its sign-off checks are in
 its record. release_1.1 is ``signoff run --release`` of
 ``signoff/glasswort_fec_tei.toml`` after ``make signoff`` in a clean checkout
 of b4b4a3a, on the ECO database of release 1.1; release 1.0's figures in
-the same run equal release_1.0's.
+the same run equal release_1.0's. compact_trial is the compact derivative's
+placement (placement parasitics, ideal clocks) with the overflow of its
+trial global route. compact_m1 gives the flow's figures at the end of the
+derivative's repair on the routed database, second version, and the
+router's markers. release_1.2 is ``signoff run --release`` of
+``signoff/glasswort_fec_compact.toml`` after ``make signoff`` in a clean
+checkout (commit 5e78ae8), on the derivative's repaired database; release
+1.0's and 1.1's figures in the same run equal their release runs'.
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -51,6 +58,9 @@ release_1.0           eb34324  release   +0.386   0       +0.027 0        0     
 tei_route_trial       b4b4a3a  route     +0.386   0       +0.027 n/a      0     n/a
 tei_m1                b4b4a3a  ECO       +0.39    0       +0.03  n/a      0     n/a
 release_1.1           b4b4a3a  release   +0.387   0       +0.027 0        0     1,205,081
+compact_trial         ce8776f  placement +0.139   0       n/a    0        n/a   1,053,990
+compact_m1            5e78ae8  ECO       +0.111   0       +0.022 n/a      0     n/a
+release_1.2           5e78ae8  release   +0.111   0       +0.022 0        0     1,159,570
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):

@@ -8,25 +8,36 @@ trials, followed by the derandomizer and an 8-bit transport-stream output.
 It is one flat block on IHP SG13G2 at 133 MHz with seven kit SRAMs, handed
 to chip integration as a partition.
 
-![routed block of release 1.1: survivor banks on the south edge, the reliability and deinterleaver memories on the north edge, the codeword memory on the east edge; Metal2 and Metal4 in green, Metal3 and Metal5 in orange](runs/release_1.1.png)
+The block is **signed off and released as 1.2 at commit 5e78ae8**. Release
+1.2 adds a derivative, `glasswort_fec_compact`: release 1.1's function at
+133 MHz in a die of 1,804.80 x 1,387.26 um (2,503,727 um2, 77 % of release
+1.1's), implemented anew from release 1.1's reference netlist at 60 %
+starting utilization, with every other target of the requirements
+unchanged. Its stages are in `flow/compact` (its own settings, links to
+release 1.0's stage scripts, its own placement with tie sharing and its
+own repair on the routed database, which routes only the nets it touches
+by release 1.1's held-net method), and `signoff/glasswort_fec_compact.toml`
+signs it off with its locked limits. Releases 1.0 and 1.1 are built from
+the same checkout with the same result: in run release_1.2, `make -j3
+signoff` in a clean checkout rebuilt release 1.0's eco.v and eco.def and
+release 1.1's tei.v, tei.def and SPEF files byte-identical to run
+release_1.1's, and all three configurations ended SIGNOFF PASS in `make
+signoff` (release 1.1's sign-off run again alone, after the out-of-memory
+killer had stopped it beside the other two) and at `signoff run
+--release`. No pending list remains.
 
-The block is **signed off and released as 1.1 at commit b4b4a3a**. Release 1.1
-adds CTRL.MARK_ERRORS (bit 11), which sets the transport_error_indicator of
-every packet that leaves with ts_error (doc/interface.rst). It was made as a
-functional ECO on the signed database of release 1.0: the frozen RTL, bench,
-model and cases stay as release 1.0 and their change is one patch,
-`eco/tei.patch`; the ECO stage `flow/tei.tcl` adds 44 cells to release
-1.0's database, moves none and reroutes only the nets it touches; and
-`signoff/glasswort_fec_tei.toml` signs it off with the same locked limits and
-a table of what must stay frozen. In a clean checkout of b4b4a3a,
-`make -j2 signoff` rebuilt release 1.0 (final netlist and Liberty views
-byte-identical to run release_1.0's), signed it off, applied the ECO and
-signed that off, both SIGNOFF PASS; `signoff run --release` then passed on
-both configurations (run release_1.1), with the ECO's record committed
-as 3a2f4fa. Commit 4ce7380 restructured the ECO stage's scripts after the
-release without changing their result: `make tei` then gave a netlist, DEF
-and SPEF files byte-identical to run release_1.1's. No pending list
-remains.
+![routed compact derivative of release 1.2: the same arrangement in the smaller die, survivor banks on the south edge, the reliability and deinterleaver memories on the north edge, the codeword memory on the east edge](runs/release_1.2.png)
+
+Release 1.1 (commit b4b4a3a, run release_1.1) adds CTRL.MARK_ERRORS (bit
+11), which sets the transport_error_indicator of every packet that leaves
+with ts_error (doc/interface.rst). It was made as a functional ECO on the
+signed database of release 1.0: the frozen RTL, bench, model and cases stay
+as release 1.0 and their change is one patch, `eco/tei.patch`; the ECO
+stage `flow/tei.tcl` adds 44 cells to release 1.0's database, moves none
+and reroutes only the nets it touches; and `signoff/glasswort_fec_tei.toml`
+signs it off with the same locked limits and a table of what must stay
+frozen. Commit 4ce7380 restructured the ECO stage's scripts after that
+release without changing their result.
 
 Release 1.0 (commit eb34324, run release_1.0) is the same block without the
 field. The RTL was frozen at commit edd6d35 and is locked at release 1.0.
@@ -42,30 +53,31 @@ utilization; the netlist of b6c8a24 fills it at 46.03 %.
 ## Targets and results
 
 Figures are sign-off's, from the release run of each configuration (run
-release_1.1 for release 1.1, in a clean checkout of b4b4a3a; run release_1.0
-for release 1.0, commit eb34324), unless the run column says otherwise. The
-release 1.0 figures of run release_1.1 equal run release_1.0's. Slacks are
-over the func and shift modes.
+release_1.2 for the compact derivative, in a clean checkout; run
+release_1.1 for release 1.1, in a clean checkout of b4b4a3a; run
+release_1.0 for release 1.0, commit eb34324), unless the run column says
+otherwise. Release 1.0's and 1.1's figures in run release_1.2 equal their
+own release runs'. Slacks are over the func and shift modes.
 
-| target | specification | release 1.0 | release 1.1 | run |
-|---|---|---|---|---|
-| setup, slow corner | dec_clk 133 MHz (7.518 ns) | WNS +0.386 ns (func), +19.045 ns (shift), TNS 0 | +0.387 ns (func), +19.044 ns (shift), TNS 0 | release_1.1 |
-| setup, typical and fast | no violation | +1.898 ns, +2.452 ns (func) | +1.728 ns, +2.301 ns (func) | release_1.1 |
-| hold, slow, typical, fast | no violation | +0.121, +0.096, +0.027 ns | +0.121, +0.096, +0.027 ns (func; shift within 0.001 ns) | release_1.1 |
-| symbols dropped | 0 in every run | 0 | 0 | bench |
-| sustained run (45 Msym/s, rate 7/8) | at most 50,000 cycles | 48,163 cycles | 48,163 cycles | bench workload |
-| five-trial codewords in that run | at least 1 | 1 | 1 | bench workload |
-| peak throughput | 1.000 decoded bit per cycle | 1.000 | 1.000 | bench peak |
-| coverage | 90 % of lines and branches | 99.8 %, 99.3 % | 99.8 %, 99.3 % | release_1.1 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 | release_1.1 |
-| outline | 1.3:1, 46 % starting utilization | 2,055.84 x 1,583.82 um die (3,256,081 um2), 46.03 % | the same (frozen) | release_1.1 |
-| cells | about 33,000 (estimate) | 81,835 placed (66,556 at synthesis), 1,204,464 um2 | 81,879 placed (66,474 in the reference synthesis), 1,205,081 um2 | release_1.1 |
-| insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.542 ns, 0.346 ns (flow's extraction); 2.588 ns, 0.348 ns (views' SPEF); sign-off 2.259 ns, 0.332 ns | 2.542 ns, 0.351 ns; 2.588 ns, 0.354 ns; sign-off 2.258 ns, 0.337 ns | release_1.1, own clock report |
-| static IR drop | at most 3 % per rail | 0.842 mV (0.070 %) | 0.843 mV (0.070 %) | release_1.1 |
-| power, workload run | none stated | 69.6 mW at the typical corner | 69.6 mW (clock 22.9, macros 12.7, leakage 0.017) | release_1.1 |
-| DRC, LVS | no violation | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | release_1.1 (`make signoff` ran the kit's extra rules) |
-| antennas | no violation | 0 nets | 0 nets | release_1.1 |
-| routing layers | signals on Metal2 to Metal5, supply on TopMetal1, nothing on TopMetal2 | 0 um off those layers | 0 um off those layers | release_1.1 |
+| target | specification | release 1.0 | release 1.1 | release 1.2, compact | run |
+|---|---|---|---|---|---|
+| setup, slow corner | dec_clk 133 MHz (7.518 ns) | WNS +0.386 ns (func), +19.045 ns (shift), TNS 0 | +0.387 ns (func), +19.044 ns (shift), TNS 0 | +0.111 ns (func), +18.913 ns (shift), TNS 0 | release_1.1, release_1.2 |
+| setup, typical and fast | no violation | +1.898 ns, +2.452 ns (func) | +1.728 ns, +2.301 ns (func) | +1.538 ns, +2.168 ns (func) | release_1.1, release_1.2 |
+| hold, slow, typical, fast | no violation | +0.121, +0.096, +0.027 ns | +0.121, +0.096, +0.027 ns (func; shift within 0.001 ns) | +0.200, +0.111, +0.022 ns (func; shift within 0.001 ns) | release_1.1, release_1.2 |
+| symbols dropped | 0 in every run | 0 | 0 | 0 | bench |
+| sustained run (45 Msym/s, rate 7/8) | at most 50,000 cycles | 48,163 cycles | 48,163 cycles | 48,163 cycles (release 1.1's bench) | bench workload |
+| five-trial codewords in that run | at least 1 | 1 | 1 | 1 | bench workload |
+| peak throughput | 1.000 decoded bit per cycle | 1.000 | 1.000 | 1.000 | bench peak |
+| coverage | 90 % of lines and branches | 99.8 %, 99.3 % | 99.8 %, 99.3 % | 99.8 %, 99.3 % | release_1.1, release_1.2 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | release_1.1, release_1.2 |
+| outline | 1.3:1, 46 % starting utilization (1.0, 1.1); at most 2,510,000 um2 at 1.29 to 1.31 (compact) | 2,055.84 x 1,583.82 um die (3,256,081 um2), 46.03 % | the same (frozen) | 1,804.80 x 1,387.26 um die (2,503,727 um2, 1.301), 60.00 % by the sizing count, 58.12 % after tie sharing, 65.05 % placed at the end | release_1.1, release_1.2 |
+| cells | about 33,000 (estimate) | 81,835 placed (66,556 at synthesis), 1,204,464 um2 | 81,879 placed (66,474 in the reference synthesis), 1,205,081 um2 | 75,723 placed (66,474 in the reference synthesis), 1,159,570 um2 | release_1.1, release_1.2 |
+| insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.542 ns, 0.346 ns (flow's extraction); 2.588 ns, 0.348 ns (views' SPEF); sign-off 2.259 ns, 0.332 ns | 2.542 ns, 0.351 ns; 2.588 ns, 0.354 ns; sign-off 2.258 ns, 0.337 ns | 2.506 ns, 0.391 ns (flow's extraction); 2.561 ns, 0.402 ns (views' SPEF); sign-off 2.202 ns, 0.383 ns | release_1.1, release_1.2, own clock report |
+| static IR drop | at most 3 % per rail | 0.842 mV (0.070 %) | 0.843 mV (0.070 %) | 0.929 mV (0.077 %) | release_1.1, release_1.2 |
+| power, workload run | none stated (1.0, 1.1); at most 69.64 mW (compact) | 69.6 mW at the typical corner | 69.6 mW (clock 22.9, macros 12.7, leakage 0.017) | 69.21 mW (clock 22.45, macros 12.68, leakage 0.017) | release_1.1, release_1.2 |
+| DRC, LVS | no violation | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | release_1.1, release_1.2 (`make signoff` ran the kit's extra rules) |
+| antennas | no violation | 0 nets | 0 nets | 0 nets | release_1.1, release_1.2 |
+| routing layers | signals on Metal2 to Metal5, supply on TopMetal1, nothing on TopMetal2 | 0 um off those layers | 0 um off those layers | 0 um off those layers | release_1.1, release_1.2 |
 
 The ECO's own targets, goals of `signoff/glasswort_fec_tei.toml` (run
 release_1.1):
@@ -77,15 +89,48 @@ release_1.1):
 | nets rerouted | at most 170 | 154 (the stage routed 168: 89 nets whose pins changed and 79 that ran over the new cells' pins) |
 | frozen: ports, pins, pin order, outline, placement, clock tree | kept | kept, the four new registers excepted as added clock sinks |
 
+The derivative's own targets, goals of its locked limits (run release_1.2),
+and what its stages did:
+
+| figure | goal | measured |
+|---|---|---|
+| die area | at most 2,510,000 um2 | 2,503,727 um2 |
+| die aspect ratio | 1.29 to 1.31, long side east-west | 1.301 |
+| power, typical corner, workload run | at most 69.64 mW (release 1.1) | 69.21 mW |
+| tie cells | shared within 50 um up to fanout 8 | 7,454 before sharing, 1,115 after (46,006 um2 less) |
+| trial global route, before the clock tree | no overflow | 0 overflow; Metal2 54.4 %, Metal3 52.1 % (run compact_trial) |
+| global route of the route stage | no overflow | 0 overflow; Metal2 59.4 %, Metal3 59.5 % (run compact_m1) |
+| repair on the routed database | routes only its nets, held-net method | 23 nets touched, 49 routed, every other net's wires unchanged (76,031 held); 6 cells added, 3 resized |
+| shift hold on every chain link | no violation | +0.200, +0.111, +0.050 ns at the slow, typical and fast corners (own check) |
+
 Nothing of the specification is open. Weaknesses that sign-off does not
-judge, each in the records named: the ECO stage has no electrical repair
-(it reads the extracted routes and reports slew, capacitance and fanout,
-and sign-off's electrical check passed), and release 1.0's own ECO stage
-(`flow/eco.tcl`) still repairs on a plain detailed route in a new session,
-which must not be used again on a routed database (runs signoff_m7 and
-tei_route_trial); fast-corner hold has 0.027 ns to spare; release 1.0's
-views are of the func mode only with VDD and VSS as signal pins, which
-release 1.1's views correct (doc/integration.rst).
+judge, or that were found and left, each in the records named:
+
+- Release 1.0's own ECO stage (`flow/eco.tcl`) still repairs on a plain
+  detailed route in a new session, which must not be used again on a
+  routed database (runs signoff_m7 and tei_route_trial); release 1.1's
+  ECO stage has no electrical repair (sign-off's electrical check passed).
+- Fast-corner hold has 0.027 ns to spare in releases 1.0 and 1.1 and 0.022
+  ns in the derivative; the derivative's power, 69.21 mW, is 0.43 mW (0.6 %) under its
+  bound, and its dec_clk port skew at the slow corner is 0.209 ns against
+  0.116 ns in release 1.1 (sign-off's limit 0.5 ns).
+- In the derivative, 11 pins in `u_survivor` stay over the flow's own 1.0
+  ns transition limit (under the kit's 2.5 ns and every library limit) on
+  nets that cross the survivor bank rows; the repair stage reports them
+  and does not repair them (run compact_m1).
+- The derivative's stitching is release 1.0's, which keeps a
+  synchronizer's first stage off a chain's end but not off a lockup latch;
+  the derivative's repair stage swaps such a link on the routed database
+  (run compact_m1). The router took the non-default rule off one clock
+  tree net of the derivative to route without overflow (GRT-0273).
+- The focused mutant draws made for release 1.1 left about 30 survivors
+  in release 1.0's `registers.v` and `output_stage.v` (counter bits,
+  snapshot copies without reset). The bench is locked, so they are listed
+  here and not tested; sign-off's own draw leaves one survivor in releases
+  1.1 and 1.2 (28, `u_apb_ready_sync.stage2` never reset, tb/README.rst).
+- Release 1.0's views are of the func mode only with VDD and VSS as signal
+  pins, which release 1.1's and the derivative's views correct
+  (doc/integration.rst).
 
 ## Layout of the repository
 
@@ -96,10 +141,10 @@ release 1.1's views correct (doc/integration.rst).
 | `model/` | the bit-exact Python model and the case generator |
 | `tests/cases/` | stimulus and expected output written by `model/make_cases.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages; `flow/compact/` holds the derivative's settings, floorplan check targets, make rules and stages (links to release 1.0's where a stage is the same) |
 | `scripts/` | the project's own checks and helpers |
 | `eco/` | release 1.1: the patch to the frozen sources, the logic of the difference, the ECO's design file and make rules |
-| `signoff/` | the sign-off configurations of releases 1.0 and 1.1, their locked limits and the feed points |
+| `signoff/` | the sign-off configurations of releases 1.0 and 1.1 and of the derivative, their locked limits and the feed points of each outline |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each |
 
@@ -119,18 +164,26 @@ make cases          # regenerate tests/cases from the model
 make bench          # signoff run --only lock,design,bench
 make place          # synthesis, floorplan, scan replacement, grid, placement
 make check-floorplan
-make signoff        # release 1.0 and then the ECO of release 1.1, each with its views, own checks and sign-off
+make signoff        # release 1.0, the ECO of release 1.1 and the compact derivative, each with its views, own checks and sign-off
 make tei-src        # the frozen sources with eco/tei.patch applied, in build/tei/src
 make tei            # the ECO stage on release 1.0's database (build/tei/flow/tei.odb)
 make tei-views-check
+make compact-place compact-check-floorplan   # the derivative through placement, and its floorplan check
+make compact-trial  # trial global route of the derivative's placement, with congestion pictures
+make compact-repair # the derivative through the repair on its routed database (build/compact/flow/repair.odb)
+make compact-checks # the own checks on the derivative, shift hold on every chain link among them
+make signoff-compact
 ```
 
 The test command, which CI runs through `.ci/run`, is `make ci`: the sign-off
 checks lock, design, bench, coverage and mutants of release 1.0 and then of
-release 1.1 (on the patched copy of the sources), then the flow through
-placement, the floorplan check and `signoff run --early` on the placed
-database: 14 minutes 31 seconds in all from a clean checkout of 3af2231
-with an empty HOME on a 15-core machine (47 passed, 0 failed).
+release 1.1 (on the patched copy of the sources, which the derivative
+shares), then release 1.0's flow and the derivative's through placement
+side by side, each with its floorplan check and `signoff run --early` on
+its placed database: 15 minutes 29 seconds in all from a clean checkout of
+ce8776f with an empty HOME on a 15-core machine (86 passed, 0 failed),
+while a route stage of 8 threads ran beside it; 14 minutes 31 seconds
+before the derivative, at 3af2231.
 
 `make signoff` runs, after placement, `stitch cts route fill final eco`,
 then `views` (GDS, abstract LEF, Liberty for the slow, typical and fast
@@ -163,6 +216,28 @@ after it took 16.3 (release 1.0) and 17.8 minutes (release 1.1), side by side; a
 sign-off leaves out the kit's extra DRC rules, which the runs inside `make
 signoff` ran. Release 1.0 alone (`make signoff-1.0`, run release_1.0) took
 92.0 minutes as one `make`.
+For the compact derivative, `make` runs in `build/compact/flow` from a
+copy of release 1.1's reference synthesis: `floorplan scan pdn` (release
+1.0's scripts with the derivative's settings), `gplace` (global placement
+and tie sharing) and `place` (repair and detailed placement), then
+`stitch cts route fill final` (release 1.0's), `repair` (the repair on the
+routed database, `flow/compact/repair.tcl`), its GDS, `compact-views`
+(release 1.1's view script), `compact-checks` (layout check on the
+derivative's targets, clock report on both extractions, scan flush, reset
+check, views check in both modes and shift hold on every chain link,
+`flow/compact/shift_hold.tcl`) and `signoff run` on
+`signoff/glasswort_fec_compact.toml`. `FLOW_SETTINGS`, `CHECK_TARGETS` and
+`POWER_SOURCES` choose the derivative's settings, floorplan check targets
+and feed-point file for the scripts that both use; without them they are
+release 1.0's. From a clean checkout (run release_1.2), `make -j3 signoff
+SIGNOFF_ARGS="--record -j 6"` reached the derivative's SIGNOFF PASS in 126
+minutes on a 15-core machine, its branch beside release 1.0's (derivative:
+placement 7 minutes, clock tree 6, route stage 67, repair 8, GDS and views
+5, own checks and sign-off 33; release 1.0's database at 68 minutes). With
+three sign-off runs side by side the kernel's out-of-memory killer stopped
+release 1.1's, which `make signoff-tei` then ran alone in 44 minutes: use
+`make -j2 signoff` in 48 GB. The release runs took 19.0 (derivative), 18.2
+(release 1.0) and 15.0 minutes (release 1.1).
 The flow's parasitics follow the kit's corners (capacitance 1.12
 and 0.88 times nominal at the slow and fast corners), so its timing reads as sign-off's.
 Stages are redone when an input's content changes, not its date. A stage's
