@@ -235,8 +235,10 @@ minutes on a 15-core machine, its branch beside release 1.0's (derivative:
 placement 7 minutes, clock tree 6, route stage 67, repair 8, GDS and views
 5, own checks and sign-off 33; release 1.0's database at 68 minutes). With
 three sign-off runs side by side the kernel's out-of-memory killer stopped
-release 1.1's, which `make signoff-tei` then ran alone in 44 minutes: use
-`make -j2 signoff` in 48 GB. The release runs took 19.0 (derivative), 18.2
+release 1.1's, which `make signoff-tei` then ran alone in 44 minutes. In
+48 GB, `make -j2 signoff` keeps to two sign-off runs at a time, as the
+release runs of releases 1.1 and 1.2 did; a whole `make -j2 signoff` of the
+three configurations has not been run. The release runs took 19.0 (derivative), 18.2
 (release 1.0) and 15.0 minutes (release 1.1).
 The flow's parasitics follow the kit's corners (capacitance 1.12
 and 0.88 times nominal at the slow and fast corners), so its timing reads as sign-off's.
