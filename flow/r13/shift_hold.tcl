@@ -1,0 +1,1 @@
+../compact/shift_hold.tcl

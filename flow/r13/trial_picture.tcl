@@ -1,0 +1,1 @@
+../compact/trial_picture.tcl
