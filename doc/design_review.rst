@@ -175,3 +175,38 @@ C5   CI past its 20 minute aim with a second       medium   The derivative's pla
      placement and repeated function checks.                release 1.0's, and its function checks are    README
                                                             release 1.1's on the same patched sources.
 ==== ============================================= ======== ============================================= ====================
+
+Faults repaired in release 1.3
+------------------------------
+
+Release 1.3 repairs five faults of release 1.1's function, each shown by a
+case at the ports with input that the documents allow. Releases 1.0, 1.1 and
+the compact derivative still carry them. The cases are in the patched copy
+of the sources (``eco/r13.patch``), and each fails on release 1.1's RTL.
+
+==== ============================================= ======== ============================================= ====================
+id   failing case                                  severity fix                                           covered by
+==== ============================================= ======== ============================================= ====================
+F1   The puncture walker loads its start index     high     The walker takes the start index of the       rates (case phases)
+     only while the decoder is disabled, and the            active configuration again until its first
+     enabling edge also writes the configuration,           step.
+     so it starts at the previous PHASE: PHASE 1
+     at 2/3 to 7/8 and PHASE 2 and 3 at 5/6 and
+     7/8 never lock.
+F2   A 180 degree carrier slip while locked keeps  high     The sync search votes on the polarity over    sync_loss (case
+     every sync byte valid, so lock is never lost           windows of eight locked packets and loses     slip)
+     and the packets leave wrong, at MAX_TRIALS 5           lock when four or more corrected 0xB8 are
+     every one without ts_error.                            seen, at every LOSS_COUNT.
+F3   The group position comes from received sync   high     The output stage counts the group position    groups (case
+     bytes, so a lock without 0xB8 in its lock              from codewords that a trial took with 0xB8    group_position)
+     packets, or one damaged sync byte, gives               in their corrected byte 0, and packets leave
+     corrected packets a wrong derandomizer state           with ts_error while it is not known. Byte 0
+     and no ts_error.                                       stays in the correction list for this.
+F4   The transfer at the edge at which a stop      medium   The output stage also counts a packet whose   peak
+     takes effect is not counted, so PACKETS (and           last byte is transferred at that edge.
+     UNCORRECTED) miss a packet that left whole.
+F5   dec_rst_n while a snapshot answer crosses to  medium   The held snapshot has no reset, so such an    crossings, and
+     pclk completes the snapshot with copies that           answer completes with the cut taken before    crossings under
+     the reset is clearing (zeros, or a mix in              the reset. ``interface.rst`` states it.       skew
+     silicon).
+==== ============================================= ======== ============================================= ====================

@@ -21,7 +21,8 @@ sym_ready       out   1     west       dec_clk  0        the block can take a sy
 ts_data         out   8     east       dec_clk  0        transport stream byte
 ts_valid        out   1     east       dec_clk  0        ts_data holds a byte
 ts_start        out   1     east       dec_clk  0        first byte of a packet
-ts_error        out   1     east       dec_clk  0        byte of a packet that no trial took
+ts_error        out   1     east       dec_clk  0        byte of a packet that no trial took, or
+                                                         whose group position is not known
 ts_ready        in    1     east       dec_clk           the receiver takes the byte
 pclk            in    1     north                        APB clock, 50 MHz, asynchronous to
                                                          dec_clk
@@ -59,14 +60,17 @@ read only in a cycle that takes a symbol.
 sym_ready is a register. It is 0 while dec_rst_n is asserted, while the
 decoder is disabled, and while the input FIFO (8 entries) would have fewer
 than two free entries after the edge. It rises one cycle after the decoder is
-enabled. The FIFO fills only while the trellis steps stop, which happens when
-the codeword store is full (see below).
+enabled. The FIFO fills while the trellis steps stop, which happens when the
+codeword store is full (see below), and while the symbols bring more than the
+one step per cycle that the decoder takes (above rate 1/2, up to 1.75 steps
+per cycle at 7/8).
 
 Transport stream output
 -----------------------
 
 A byte is transferred at a rising edge where ts_valid and ts_ready are both 1.
-While ts_valid is 1 and ts_ready is 0, ts_data, ts_start and ts_error hold.
+While ts_valid is 1 and ts_ready is 0, ts_valid, ts_data, ts_start and
+ts_error hold, except that a stop or dec_rst_n clears ts_valid.
 ts_ready may change in any cycle, and no byte is lost or repeated whatever its
 pattern. Packets leave in order, 188 bytes each, with ts_start on byte 0,
 which is always 0x47. ts_error is set on all 188 bytes of a packet or on none.
@@ -105,9 +109,9 @@ byte 1 that already has bit 7 set leaves unchanged. Every other byte, ts_error
 itself, the counters and the interrupts are the same at either setting. With
 MARK_ERRORS at 0 every port behaves exactly as in release 1.0.
 
-ts_error is set only with MAX_TRIALS at 1 to 4, because the fifth trial
-(16 erasures) leaves no redundancy and is always taken. Marking therefore acts
-only at MAX_TRIALS 1 to 4, and at the reset value 5 no packet is marked.
+At the reset value MAX_TRIALS 5 the fifth trial (16 erasures) leaves no
+redundancy and is always taken, so only packets whose group position is not
+yet known are marked.
 
 APB
 ---
@@ -159,7 +163,11 @@ offset name          access reset      fields
 0x03C  TRIAL4        RO     0x00000000 codewords taken at trial 4 (16 erasures)
 0x040  SYNC_LOSSES   RO     0x00000000 times lock was lost
 0x044  SYNC_INFO     RO     0x00000000 [2:0] byte phase, [3] inverted,
-                                       [4] locked, [7:5] group offset
+                                       [4] locked, [7:5] group offset. While
+                                       [4] is 0, [2:0] keeps the phase of the
+                                       latest candidate and [3] and [7:5]
+                                       those of the last lock (0 before the
+                                       first). All read 0 after a stop
 ====== ============= ====== ========== ===========================================
 
 The fields of CTRL and SYNC_CFG, and the values that act as others (RATE 5 to
@@ -252,9 +260,11 @@ least 1.5 times as fast as pclk, which holds at 133 and 50 MHz. In the shift
 mode both clocks run at 25 MHz from the tester, test_mode takes the resets
 straight from their ports, and the crossings are not used.
 
-Either reset may be applied alone, in any traffic. Neither invents an event,
-a configuration write or a snapshot, and neither completes a snapshot
-requested before it.
+Either reset may be applied alone, in any traffic. dec_rst_n must stay
+asserted for at least one pclk period. Neither reset invents an event, a
+configuration write or a snapshot. A snapshot requested before a reset is
+cancelled, except that one whose answer the decoder has already sent when
+dec_rst_n comes completes with the counts captured before the reset.
 
 Reset of dec_clk alone (dec_rst_n):
 
@@ -269,11 +279,13 @@ Reset of dec_clk alone (dec_rst_n):
   and SNAPSHOT get pslverr, and CTRL and SYNC_CFG read their reset values.
   The other registers, the last snapshot copies among them, read as before.
 - A pending snapshot is cancelled. SNAPSHOT_BUSY clears and SNAPSHOT_DONE is
-  not set.
+  not set. When the decoder has already answered it, in the few dec_clk and
+  pclk cycles before DEC_READY falls, it completes instead. SNAPSHOT_DONE is
+  set and the copies hold the counts and SYNC_INFO captured before the reset.
 - A configuration or SNAPSHOT write that completes in the two or three pclk
   cycles before DEC_READY falls can be lost, because the reset is
   asynchronous to pclk.
-- The reset raises no interrupt.
+- The reset raises no interrupt of its own.
 
 Reset of pclk alone (presetn):
 
@@ -321,6 +333,9 @@ sent, ts_ready at 1                                 (ts_valid and ts_start) befo
                                                     Order is free in between
 MARK_ERRORS changed while a sync byte waits for     the packet keeps the old setting
 ts_ready
+MARK_ERRORS changed while ts_ready holds one of     the next packet, when already decoded,
+the last three bytes of a packet                    may keep the old setting however late
+                                                    its sync byte leaves
 ENABLE cleared while a snapshot is pending          the snapshot completes, counters kept
 SNAPSHOT write while SNAPSHOT_BUSY is 1             OKAY, ignored
 SNAPSHOT, CTRL or SYNC_CFG write while DEC_READY    pslverr, nothing sent
@@ -330,7 +345,9 @@ counter event in the dec_clk cycle of a capture     counted after it, so it show
 several counter events in one dec_clk cycle         each counter counts its own event
 events of different kinds at once                   each sets its own bit, order of arrival
                                                     free
-dec_rst_n during a pending snapshot                 cancelled, no SNAPSHOT_DONE
+dec_rst_n during a pending snapshot                 cancelled, no SNAPSHOT_DONE, or completed
+                                                    with the counts before the reset when
+                                                    its answer was already sent
 presetn during a pending snapshot                   answer dropped, SNAPSHOT_BUSY 0
 both resets at once, or released in either order    each side as for its own reset, writes
                                                     to the decoder get pslverr until

@@ -182,7 +182,9 @@ The reliability of a decoded byte whose first bit is step f and last bit step
 l = f + 7 is the nibble at byte address ((f - phi) mod 512) div 8 of state
 sigma = (u[l + D], u[l + D - 1], ... u[l + D - 5]), the state through which
 the decoded path passes at the step when the byte became final. The read
-happens once the decoded bit u[l + D] is known.
+happens once the decoded bit u[l + D] is known. The phi of the address is
+the one under which the byte was assembled, which is the locked phase, even
+when a new candidate after a loss has changed phi before the read.
 
 Sync search
 ~~~~~~~~~~~
@@ -213,12 +215,22 @@ reaches the loss count (``SYNC_CFG.LOSS_COUNT``, 0 acts as 1) lock is lost.
 The state returns to HUNT, a sync loss is counted, and the locked stream ends
 before that byte.
 
-Group position. After polarity correction, 0xB8 marks the first packet of a
-group of eight. The sync search keeps an offset so that the group position of
-locked packet m is (m + offset) mod 8. At lock, the offset is 0, 1 or 2 when
-the corrected sync byte of packet 0, -1 or -2 was 0xB8 (the latest one
-counts). In LOCKED, each corrected 0xB8 at packet m sets the offset to
-(-m) mod 8. When no 0xB8 has been seen yet the offset is 0.
+A 180 degree carrier slip inverts every bit, and every sync byte stays a sync
+byte, so the search also votes on the polarity. The checks of locked packets
+1 to 8, 9 to 16 and so on form windows of eight. When a window holds four or
+more corrected 0xB8, lock is lost at its last check exactly as by misses,
+whatever the loss count. A clean stream has one 0xB8 in eight packets and a
+slipped one seven, so lock is lost within 16 packets of a slip and taken again
+with the new polarity. One damaged sync byte never loses lock this way.
+
+Group offset. After polarity correction, 0xB8 marks the first packet of a
+group of eight. The sync search keeps an offset, read as SYNC_INFO[7:5], so
+that locked packet m would be at group position (m + offset) mod 8. At lock,
+the offset is 0, 1 or 2 when the corrected sync byte of packet 0, -1 or -2
+was 0xB8 (the latest one counts). In LOCKED, each corrected 0xB8 at packet m
+sets the offset to (-m) mod 8. When no 0xB8 has been seen yet the offset is
+0. The received sync bytes are not protected, so the packets' group positions
+are taken from the corrected codewords instead (see Output).
 
 The locked stream holds the bytes from the sync byte of packet 0 onwards, each
 corrected for polarity and paired with its reliability. The byte phase stays
@@ -229,16 +241,16 @@ stream. All delivered bytes were therefore grouped on the final phase.
 The window holds 0 at enable, and a candidate can therefore appear before
 eight bits have arrived. After a failed check in VERIFY, or a loss, HUNT
 resumes with the next bit, and the window that failed is not a candidate.
-The offset used for the group position of locked packet m is the one after
-the check of locked packet m + 11, which is when codeword m leaves the
-deinterleaver.
-
 From a random start in random payload the search needs about nine packets to
-lock, because each false candidate holds VERIFY for a whole packet. In run
-sync_loss the eight random starts of case lock_time locked after 5,089 to
-24,316 steps (3.1 to 14.9 packets), 9.5 packets on average, and no such start
-may take more than 15 packets. The other cases start a few bytes before a sync
-byte, so that the first candidate is the true one.
+lock on average, and about 17 from a start just after a sync byte, because
+each false candidate holds VERIFY for a whole packet. The lock time has no
+fixed bound. In run lock_time_model (``scripts/lock_time.py``, the model's
+search on clean streams) 1,000 random starts took 9.4 packets on average and
+12.6 % of them more than 15, the worst 26, and 100 starts just after a sync
+byte took 16.7 on average, the worst 27. In run sync_loss the eight random starts of case lock_time
+locked after 5,089 to 24,316 steps (3.1 to 14.9 packets), 9.5 packets on
+average. The other cases start a few bytes before a sync byte, so that the
+first candidate is the true one.
 
 Deinterleaver
 ~~~~~~~~~~~~~
@@ -250,8 +262,8 @@ sent as byte z - 2244 of its RS stream. Output bytes from z = 2244 onwards
 form codeword m = (z - 2244) div 204, byte i = (z - 2244) mod 204. Earlier
 outputs are discarded. Each entry is a byte and its reliability.
 
-The group position of codeword m is (m + offset) mod 8, with the offset of
-the sync search when its byte 0 leaves the deinterleaver.
+Each codeword carries its number m mod 8 and a flag on codeword 0 of the
+lock.
 
 When lock is lost, the deinterleaver stops, the codeword it was filling is
 discarded, and the fill starts again from the next lock. Codewords that were
@@ -292,12 +304,13 @@ as 5), erases the first e = 4k positions of the list:
 The first trial taken decides the codeword. The error value at each root is
 X Omega(X^-1) / Lambda'(X^-1), with X = X[i], Omega(x) = S(x) Lambda(x)
 mod x^16, S(x) = sum of S[j] x^j and Lambda' the formal derivative. When no
-trial is taken the codeword is uncorrectable and leaves as received, with
-``ts_error`` on each of its bytes.
+trial is taken the codeword is uncorrectable and leaves uncorrected but
+derandomized, with ``ts_error`` on each of its bytes.
 
 With 16 erasures the code has no redundancy left. Lambda = Gamma then has 16
-distinct roots, and the fifth trial is always taken. With MAX_TRIALS = 5 no
-packet leaves with ts_error set, and ts_error needs MAX_TRIALS below 5.
+distinct roots, and the fifth trial is always taken. With MAX_TRIALS = 5
+every codeword is taken, and ts_error then marks only packets whose group
+position is not known (see Output).
 
 A trial with fewer erasures can take a word that only a later trial would
 fix, and then corrects it wrongly without a flag. In the check of the model
@@ -310,8 +323,8 @@ bytes, which are the roots with a non-zero error value.
 Output
 ~~~~~~
 
-Bytes 0 to 187 of each corrected codeword leave in order, and the parity bytes
-are dropped. Byte 0 always leaves as 0x47. Bytes 1 to 187 are XORed with the
+Bytes 0 to 187 of each codeword leave in order, and the parity bytes are
+dropped. Byte 0 always leaves as 0x47. Bytes 1 to 187 are XORed with the
 energy dispersal sequence of ETSI EN 300 421 clause 4.4.1, whose generator is
 1 + x^14 + x^15. It gives one bit per clock, applied to the most significant
 data bit first. For a packet at group position g the generator is loaded, at
@@ -334,6 +347,21 @@ g     stages 1 to 15    hex
 The hex value has stage 1 as its most significant of 15 bits. At each clock
 the output is stage 14 XOR stage 15, the stages move up by one, and the
 output enters stage 1. The table is generated by ``model/prbs.py``.
+
+The group position comes from byte 0 as the RS decoder corrected it, 0xB8 at
+group position 0 and 0x47 elsewhere, because the received sync bytes are not
+protected. The output stage keeps an anchor and a known flag, both cleared at
+codeword 0 of each lock. For codeword m of the lock:
+
+- When a trial took it and its corrected byte 0 is 0xB8, the anchor becomes
+  m mod 8, the flag is set and g = 0.
+- Otherwise g = (m - anchor) mod 8. When a trial took it and its corrected
+  byte 0 is not 0x47 at a g other than 0, the flag is cleared.
+
+A packet leaves with ``ts_error`` when no trial took its codeword or when the
+flag is clear after its byte 0, and every packet is derandomized with its g.
+The packets of a lock before its first taken codeword with 0xB8, up to seven
+on a clean stream, therefore leave with ts_error.
 
 Units and pipeline
 ------------------
@@ -447,20 +475,19 @@ deinterleaver       entry_data [7:0], reliability, or the end of the locked
                     entry_rel [3:0],  stream (entry_lost)
                     entry_first,
                     entry_lost
-sync,               group_offset      offset for the group position
-deinterleaver       [2:0]
 deinterleaver, rs,  cw_valid, cw_data codeword byte, reliability, byte 0 flag
-codeword_store      [7:0], cw_rel     with its group position, and the drop
-                    [3:0], cw_start,  of a partly filled codeword (cw_abort)
-                    cw_group [2:0],
+codeword_store      [7:0], cw_rel     with the codeword's number mod 8 and
+                    [3:0], cw_start,  first-of-lock flag, and the drop of a
+                    cw_group [3:0],   partly filled codeword (cw_abort)
                     cw_abort
 codeword_store, rs  accept,           a byte taken into slot fill_slot, and
                     accept_last,      the last byte of the codeword
                     fill_slot [2:0]
 codeword_store,     step_allow        a step may be taken
 input_stage
-rs, output          result per slot   trial taken, uncorrectable flag, group
-                                      position, correction list
+rs, output          result per slot   trial taken, uncorrectable flag,
+                                      codeword number and flag, correction
+                                      list (byte 0 included)
 output,             read_enable,      word reads of the packet being sent
 codeword_store      read_word [5:0],
                     read_data [31:0]
@@ -758,8 +785,8 @@ decoder takes apb_pready as the ready flag of the APB side, because the first
 write after presetn completes one cycle after apb_pready rises.
 
 The crossings follow four rules, which keep a reset of one domain alone from
-inventing or replaying an event and from completing a snapshot requested
-before it:
+inventing or replaying an event, and from completing a snapshot requested
+before it unless the decoder has already answered it:
 
 - A receiver takes an event only while its domain is ready and the
   synchronized ready flag of the sender is 1. Otherwise it follows the
@@ -770,6 +797,11 @@ before it:
   while it is not.
 - Writes to CTRL, SYNC_CFG and SNAPSHOT are refused with pslverr while the
   decoder side is not ready (STATUS.DEC_READY).
+
+The held snapshot in dec_clk has no reset. An answer that has left the
+decoder when dec_rst_n comes is still taken by the pclk side until
+DEC_READY falls, and the copies then load the cut taken before the reset
+instead of registers that the reset is clearing.
 
 What each reset alone does at the ports is given in ``interface.rst``.
 
@@ -864,6 +896,16 @@ error values. By this count five trials take about 750 cycles. An assertion in
 the RTL checks that the trial engine is idle whenever a new codeword
 completes.
 
+The sustained run is the bench's workload run. Its source offers 45/133
+symbol per dec_clk cycle (45 Msym/s at 133 MHz) and cannot hold its symbols,
+so a symbol not taken before the next one falls due is dropped. The stream is
+at rate 7/8 and starts a few bytes before a sync byte, with locked packet 0 at
+group position 3. The noise sends the first of the four checked codewords to
+the fifth trial and the next three to trials 1, 2 and 3, and ts_ready stays 1.
+The cycles figure counts from the cycle in which the first symbol is offered,
+the first with sym_ready at 1 after the enable, to the transfer of the last
+byte of the fourth packet.
+
 ================================== ============ ===========
 bench figure                       target       measured
 ================================== ============ ===========
@@ -878,19 +920,25 @@ The bench figures are from the bench in run signoff_m8.
 Latency
 ~~~~~~~
 
-In steps, the decoded stream lags by 256 plus pipeline in the survivor
-memory, D more for the reliability read, 2244 bytes (17,952 steps) in the
-deinterleaver and one codeword time in the RS decoder. The first packet
-leaves about 13 packets of steps after the first sync byte, two for lock and
-eleven for the deinterleaver fill.
+In steps, the decoded stream lags by 260 in the survivor memory (four of them
+in the decision pipeline), D more for the reliability read, 2244 bytes
+(17,952 steps) in the deinterleaver and one codeword time in the RS decoder.
+The first packet leaves about 14 packets of steps after the first sync byte,
+two for lock, eleven for the deinterleaver fill and one in the RS decoder.
+
+Nothing is flushed when the symbols stop, so the last packets wait for later
+symbols. The last codeword that the specified traceback has completed, up to
+bit u[l + D] of its last byte, leaves only after 140 + ((l + D) mod 64)
+further steps, 140 to 203, because the traceback works on blocks of 64 steps.
+Four codewords of the bench's peak and workload runs waited 141 to 199.
 
 Power
 ~~~~~
 
-The block has one supply. The static IR drop must stay within 3 % on each
-rail, which is the share of the chip drop given to the block. At the activity
-of the sustained run, with the chip straps given in ``integration.rst``, run
-signoff_m8 gave:
+The block has one supply. The static IR drop of the chip grid and the block
+together must stay within 3 % on each rail, and the block takes its measured
+part of it. At the activity of the sustained run, with the chip straps given
+in ``integration.rst``, run signoff_m8 gave:
 
 =================== ==========================================
 figure              run signoff_m8
@@ -920,18 +968,17 @@ derandomization, as the byte enters the ts_data register, so a received 1
 stays 1 and the rest of the byte is unchanged. No other byte changes, and
 ts_error, the counters and the interrupts are the same at either setting.
 
-- ts_error needs MAX_TRIALS below 5 (see RS decoder). Marking therefore acts
-  only at MAX_TRIALS 1 to 4, and at the reset value 5 no packet is marked. A
-  packet that the fifth trial corrects wrongly leaves without ts_error and is
-  not marked.
+- At MAX_TRIALS 5 every codeword is taken (see RS decoder), so only packets
+  whose group position is not known are marked. A packet that the fifth
+  trial corrects wrongly leaves without ts_error and is not marked.
 - MARK_ERRORS changes output bytes only, so it is the one CTRL field that also
   takes effect while the decoder runs. This is a written exception to the
   rule that a pair received while enabled changes only ENABLE.
   ``cfg_mark_errors`` follows every pair that the configuration receiver
   writes, whether the decoder runs or not.
-- ``output_stage`` samples ``cfg_mark_errors`` at each packet start, together
-  with the packet's uncorrectable flag, into one flag per packet. The flag
-  forces bit 7 of the byte that leaves after the sync byte. A change therefore
+- ``output_stage`` samples ``cfg_mark_errors`` at each packet start into one
+  flag per packet. With ts_error of the sync byte, the flag forces bit 7 of
+  the byte that leaves after it. A change therefore
   acts from the next whole packet and never within one. The timing that this
   gives at the ports is stated in ``interface.rst``.
 - The field is held in pclk beside the CTRL and SYNC_CFG pair and crosses with
