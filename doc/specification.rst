@@ -1147,3 +1147,33 @@ to 22.45 mW. The clock tree's insertion delay and skew are 2.506 ns and
 0.391 ns on the flow's extraction, and the static IR drop 0.929 mV
 (0.077 %). ``runs/compact_trial.rst``, ``runs/compact_m1.rst`` and
 ``runs/release_1.2.rst`` have the rest.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 repairs five faults of release 1.1's function, which releases
+1.0 and 1.1 and the compact derivative still carry (``design_review.rst``,
+F1 to F5). The rules above are release 1.3's:
+
+- The puncture walker takes the start index of the active configuration
+  again until its first step, so the pair that sets ENABLE gives the PHASE
+  it starts from (Depuncturing).
+- The sync search also loses lock by the polarity vote (Sync search).
+- The group position comes from corrected byte 0, and packets leave with
+  ts_error while it is not known (Output). Byte 0 stays in the correction
+  list for this, and each codeword carries its number and a first-of-lock
+  flag in place of the search's offset.
+- A packet whose last byte is transferred at the edge at which a stop takes
+  effect is counted in PACKETS and UNCORRECTED.
+- The held snapshot has no reset (Resets).
+
+The change is one patch, ``eco/r13.patch``, on release 1.1's patched
+sources, with the model, bench and cases. Release 1.3 is laid out anew from
+its own synthesis in release 1.0's outline: ``flow/r13`` links release
+1.0's stages with the compact derivative's placement, tie sharing, 1.0 ns
+transition limit, repair on the routed database and shift hold check, and
+``signoff/glasswort_fec_r13.toml`` signs it off on release 1.1's locked
+limits. In run release_1.3 it ended SIGNOFF PASS with setup at +0.277 ns,
+fast hold at +0.044 ns, 76,555 placed cells in 1,172,349 um2, 69.78 mW on
+the workload run and a static IR drop of 1.10 mV (0.092 %).
+``runs/r13_trial.rst`` and ``runs/release_1.3.rst`` have the rest.

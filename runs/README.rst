@@ -34,6 +34,15 @@ router's markers. release_1.2 is ``signoff run --release`` of
 ``signoff/glasswort_fec_compact.toml`` after ``make signoff`` in a clean
 checkout (commit 5e78ae8), on the derivative's repaired database; release
 1.0's and 1.1's figures in the same run equal their release runs'.
+r13_trial (marked *) ran release 1.3's stages on a working tree before
+67a9fe9 whose patch held the RTL only, without byte 0 in the correction
+list; its figures are the flow's at the end of the repair stage, and its
+DRC count is the router's markers. release_1.3 is ``signoff run --release``
+of ``signoff/glasswort_fec_r13.toml`` after ``make signoff-r13`` in a clean
+clone of d48805d, on release 1.3's repaired database. lock_time_model is
+``scripts/lock_time.py`` on the model, with no row in the table: 1,000
+random starts locked after 9.4 packets on average (12.6 % over 15, the
+worst 26), 100 starts just after a sync byte after 16.7 (the worst 27).
 
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 run                   commit   stage     WNS (ns) TNS     hold   overflow DRC   area (um2)
@@ -61,6 +70,8 @@ release_1.1           b4b4a3a  release   +0.387   0       +0.027 0        0     
 compact_trial         ce8776f  placement +0.139   0       n/a    0        n/a   1,053,990
 compact_m1            5e78ae8  ECO       +0.111   0       +0.022 n/a      0     n/a
 release_1.2           5e78ae8  release   +0.111   0       +0.022 0        0     1,159,570
+r13_trial             67a9fe9* ECO       +0.403   0       +0.027 n/a      0     n/a
+release_1.3           d48805d  release   +0.277   0       +0.044 0        0     1,172,349
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):

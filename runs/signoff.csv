@@ -35,6 +35,24 @@ glasswort_fec_compact,setup_slack_ns,0.111164
 glasswort_fec_compact,synth_cells,66474
 glasswort_fec_compact,timed_endpoints,34821
 glasswort_fec_compact,wire_length_um,3.29331e+06
+glasswort_fec_r13,bench_cycles,48163
+glasswort_fec_r13,bench_decoded_bits_per_cycle,1
+glasswort_fec_r13,bench_fifth_trial_codewords,1
+glasswort_fec_r13,bench_symbols_dropped,0
+glasswort_fec_r13,cell_area_um2,1.17235e+06
+glasswort_fec_r13,core_area_um2,3.2009e+06
+glasswort_fec_r13,die_area_um2,3.25608e+06
+glasswort_fec_r13,die_aspect_ratio,1.29803
+glasswort_fec_r13,excepted_endpoints,3892
+glasswort_fec_r13,exceptions,20
+glasswort_fec_r13,hold_slack_ns,0.043544
+glasswort_fec_r13,max_delays_ns,67.518
+glasswort_fec_r13,period_ns,7.518
+glasswort_fec_r13,power_mw,69.7841
+glasswort_fec_r13,setup_slack_ns,0.277241
+glasswort_fec_r13,synth_cells,66593
+glasswort_fec_r13,timed_endpoints,34316
+glasswort_fec_r13,wire_length_um,3.53629e+06
 glasswort_fec_tei,bench_cycles,48163
 glasswort_fec_tei,bench_decoded_bits_per_cycle,1
 glasswort_fec_tei,bench_fifth_trial_codewords,1

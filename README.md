@@ -8,25 +8,33 @@ trials, followed by the derandomizer and an 8-bit transport-stream output.
 It is one flat block on IHP SG13G2 at 133 MHz with seven kit SRAMs, handed
 to chip integration as a partition.
 
-The block is **signed off and released as 1.2 at commit 5e78ae8**. Release
-1.2 adds a derivative, `glasswort_fec_compact`: release 1.1's function at
-133 MHz in a die of 1,804.80 x 1,387.26 um (2,503,727 um2, 77 % of release
-1.1's), implemented anew from release 1.1's reference netlist at 60 %
-starting utilization, with every other target of the requirements
-unchanged. Its stages are in `flow/compact` (its own settings, links to
-release 1.0's stage scripts, its own placement with tie sharing and its
-own repair on the routed database, which routes only the nets it touches
-by release 1.1's held-net method), and `signoff/glasswort_fec_compact.toml`
-signs it off with its locked limits. Releases 1.0 and 1.1 are built from
-the same checkout with the same result: in run release_1.2, `make -j3
-signoff` in a clean checkout rebuilt release 1.0's eco.v and eco.def and
-release 1.1's tei.v, tei.def and SPEF files byte-identical to run
-release_1.1's, and all three configurations ended SIGNOFF PASS in `make
-signoff` (release 1.1's sign-off run again alone, after the out-of-memory
-killer had stopped it beside the other two) and at `signoff run
---release`. No pending list remains.
+The block is **signed off and released as 1.3 at commit d48805d**.
+Release 1.3 repairs five function faults of release 1.1 (table F1 to F5 in
+`doc/design_review.rst`): the puncture walker's start PHASE, a 180 degree
+carrier slip while locked, the group position taken from unprotected sync
+bytes, PACKETS at a stop on a packet's last byte, and dec_rst_n while a
+snapshot answer crosses. The repairs are one patch, `eco/r13.patch`, on
+release 1.1's patched sources (RTL, model, bench and cases), which make
+applies to a copy in `build/r13/src`. Release 1.3 is laid out anew from its
+own synthesis in release 1.0's outline (`flow/r13`: release 1.0's stage
+scripts and settings with the compact derivative's placement, tie sharing,
+transition limit and repair stages) and signed off by
+`signoff/glasswort_fec_r13.toml` on release 1.1's locked limits. Releases
+1.0 and 1.1 and the compact derivative of release 1.2 still carry these
+faults; their sources, stages and sign-off configurations stay as they were
+and `make` builds them as before.
 
-![routed compact derivative of release 1.2: the same arrangement in the smaller die, survivor banks on the south edge, the reliability and deinterleaver memories on the north edge, the codeword memory on the east edge](runs/release_1.2.png)
+![routed release 1.3: release 1.0's arrangement, survivor banks on the south edge, the reliability and deinterleaver memories on the north edge, the codeword memory on the east edge](runs/release_1.3.png)
+
+Release 1.2 (commit 5e78ae8, run release_1.2) adds a derivative,
+`glasswort_fec_compact`: release 1.1's function at 133 MHz in a die of
+1,804.80 x 1,387.26 um (2,503,727 um2, 77 % of release 1.1's), implemented
+anew from release 1.1's reference netlist at 60 % starting utilization,
+with every other target of the requirements unchanged. Its stages are in
+`flow/compact` and `signoff/glasswort_fec_compact.toml` signs it off with
+its locked limits. In run release_1.2, `make -j3 signoff` in a clean
+checkout rebuilt release 1.0's eco.v and eco.def and release 1.1's tei.v,
+tei.def and SPEF files byte-identical to run release_1.1's.
 
 Release 1.1 (commit b4b4a3a, run release_1.1) adds CTRL.MARK_ERRORS (bit
 11), which sets the transport_error_indicator of every packet that leaves
@@ -53,31 +61,32 @@ utilization; the netlist of b6c8a24 fills it at 46.03 %.
 ## Targets and results
 
 Figures are sign-off's, from the release run of each configuration (run
+release_1.3 for release 1.3, in a clean clone of d48805d; run
 release_1.2 for the compact derivative, in a clean checkout; run
 release_1.1 for release 1.1, in a clean checkout of b4b4a3a; run
 release_1.0 for release 1.0, commit eb34324), unless the run column says
 otherwise. Release 1.0's and 1.1's figures in run release_1.2 equal their
 own release runs'. Slacks are over the func and shift modes.
 
-| target | specification | release 1.0 | release 1.1 | release 1.2, compact | run |
-|---|---|---|---|---|---|
-| setup, slow corner | dec_clk 133 MHz (7.518 ns) | WNS +0.386 ns (func), +19.045 ns (shift), TNS 0 | +0.387 ns (func), +19.044 ns (shift), TNS 0 | +0.111 ns (func), +18.913 ns (shift), TNS 0 | release_1.1, release_1.2 |
-| setup, typical and fast | no violation | +1.898 ns, +2.452 ns (func) | +1.728 ns, +2.301 ns (func) | +1.538 ns, +2.168 ns (func) | release_1.1, release_1.2 |
-| hold, slow, typical, fast | no violation | +0.121, +0.096, +0.027 ns | +0.121, +0.096, +0.027 ns (func; shift within 0.001 ns) | +0.200, +0.111, +0.022 ns (func; shift within 0.001 ns) | release_1.1, release_1.2 |
-| symbols dropped | 0 in every run | 0 | 0 | 0 | bench |
-| sustained run (45 Msym/s, rate 7/8) | at most 50,000 cycles | 48,163 cycles | 48,163 cycles | 48,163 cycles (release 1.1's bench) | bench workload |
-| five-trial codewords in that run | at least 1 | 1 | 1 | 1 | bench workload |
-| peak throughput | 1.000 decoded bit per cycle | 1.000 | 1.000 | 1.000 | bench peak |
-| coverage | 90 % of lines and branches | 99.8 %, 99.3 % | 99.8 %, 99.3 % | 99.8 %, 99.3 % | release_1.1, release_1.2 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | release_1.1, release_1.2 |
-| outline | 1.3:1, 46 % starting utilization (1.0, 1.1); at most 2,510,000 um2 at 1.29 to 1.31 (compact) | 2,055.84 x 1,583.82 um die (3,256,081 um2), 46.03 % | the same (frozen) | 1,804.80 x 1,387.26 um die (2,503,727 um2, 1.301), 60.00 % by the sizing count, 58.12 % after tie sharing, 65.05 % placed at the end | release_1.1, release_1.2 |
-| cells | about 33,000 (estimate) | 81,835 placed (66,556 at synthesis), 1,204,464 um2 | 81,879 placed (66,474 in the reference synthesis), 1,205,081 um2 | 75,723 placed (66,474 in the reference synthesis), 1,159,570 um2 | release_1.1, release_1.2 |
-| insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.542 ns, 0.346 ns (flow's extraction); 2.588 ns, 0.348 ns (views' SPEF); sign-off 2.259 ns, 0.332 ns | 2.542 ns, 0.351 ns; 2.588 ns, 0.354 ns; sign-off 2.258 ns, 0.337 ns | 2.506 ns, 0.391 ns (flow's extraction); 2.561 ns, 0.402 ns (views' SPEF); sign-off 2.202 ns, 0.383 ns | release_1.1, release_1.2, own clock report |
-| static IR drop | at most 3 % per rail | 0.842 mV (0.070 %) | 0.843 mV (0.070 %) | 0.929 mV (0.077 %) | release_1.1, release_1.2 |
-| power, workload run | none stated (1.0, 1.1); at most 69.64 mW (compact) | 69.6 mW at the typical corner | 69.6 mW (clock 22.9, macros 12.7, leakage 0.017) | 69.21 mW (clock 22.45, macros 12.68, leakage 0.017) | release_1.1, release_1.2 |
-| DRC, LVS | no violation | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | release_1.1, release_1.2 (`make signoff` ran the kit's extra rules) |
-| antennas | no violation | 0 nets | 0 nets | 0 nets | release_1.1, release_1.2 |
-| routing layers | signals on Metal2 to Metal5, supply on TopMetal1, nothing on TopMetal2 | 0 um off those layers | 0 um off those layers | 0 um off those layers | release_1.1, release_1.2 |
+| target | specification | release 1.0 | release 1.1 | release 1.2, compact | release 1.3 | run |
+|---|---|---|---|---|---|---|
+| setup, slow corner | dec_clk 133 MHz (7.518 ns) | WNS +0.386 ns (func), +19.045 ns (shift), TNS 0 | +0.387 ns (func), +19.044 ns (shift), TNS 0 | +0.111 ns (func), +18.913 ns (shift), TNS 0 | +0.277 ns (func), +18.954 ns (shift), TNS 0 | release_1.1, release_1.2, release_1.3 |
+| setup, typical and fast | no violation | +1.898 ns, +2.452 ns (func) | +1.728 ns, +2.301 ns (func) | +1.538 ns, +2.168 ns (func) | +1.507 ns, +2.192 ns (func) | release_1.1, release_1.2, release_1.3 |
+| hold, slow, typical, fast | no violation | +0.121, +0.096, +0.027 ns | +0.121, +0.096, +0.027 ns (func; shift within 0.001 ns) | +0.200, +0.111, +0.022 ns (func; shift within 0.001 ns) | +0.219, +0.116, +0.044 ns (func; shift within 0.001 ns) | release_1.1, release_1.2, release_1.3 |
+| symbols dropped | 0 in every run | 0 | 0 | 0 | 0 | bench |
+| sustained run (45 Msym/s, rate 7/8) | at most 50,000 cycles | 48,163 cycles | 48,163 cycles | 48,163 cycles (release 1.1's bench) | 48,163 cycles | bench workload |
+| five-trial codewords in that run | at least 1 | 1 | 1 | 1 | 1 | bench workload |
+| peak throughput | 1.000 decoded bit per cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench peak |
+| coverage | 90 % of lines and branches | 99.8 %, 99.3 % | 99.8 %, 99.3 % | 99.8 %, 99.3 % | 99.8 %, 99.3 % | release_1.1, release_1.2, release_1.3 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | release_1.1, release_1.2, release_1.3 |
+| outline | 1.3:1, 46 % starting utilization (1.0, 1.1); at most 2,510,000 um2 at 1.29 to 1.31 (compact) | 2,055.84 x 1,583.82 um die (3,256,081 um2), 46.03 % | the same (frozen) | 1,804.80 x 1,387.26 um die (2,503,727 um2, 1.301), 60.00 % by the sizing count, 58.12 % after tie sharing, 65.05 % placed at the end | release 1.0's die, 46.16 % by the sizing count, 44.69 % after tie sharing, 50.30 % placed at the end | release_1.1, release_1.2, release_1.3 |
+| cells | about 33,000 (estimate) | 81,835 placed (66,556 at synthesis), 1,204,464 um2 | 81,879 placed (66,474 in the reference synthesis), 1,205,081 um2 | 75,723 placed (66,474 in the reference synthesis), 1,159,570 um2 | 76,555 placed (66,593 at synthesis), 1,172,349 um2 | release_1.1, release_1.2, release_1.3 |
+| insertion delay, skew | at most 2.7 ns, 0.6 ns | 2.542 ns, 0.346 ns (flow's extraction); 2.588 ns, 0.348 ns (views' SPEF); sign-off 2.259 ns, 0.332 ns | 2.542 ns, 0.351 ns; 2.588 ns, 0.354 ns; sign-off 2.258 ns, 0.337 ns | 2.506 ns, 0.391 ns (flow's extraction); 2.561 ns, 0.402 ns (views' SPEF); sign-off 2.202 ns, 0.383 ns | 2.538 ns, 0.355 ns (flow's extraction); 2.590 ns, 0.358 ns (views' SPEF); sign-off 2.257 ns, 0.340 ns | release_1.1, release_1.2, release_1.3, own clock report |
+| static IR drop | at most 3 % per rail | 0.842 mV (0.070 %) | 0.843 mV (0.070 %) | 0.929 mV (0.077 %) | 1.10 mV (0.092 %) | release_1.1, release_1.2, release_1.3 |
+| power, workload run | none stated (1.0, 1.1); at most 69.64 mW (compact) | 69.6 mW at the typical corner | 69.6 mW (clock 22.9, macros 12.7, leakage 0.017) | 69.21 mW (clock 22.45, macros 12.68, leakage 0.017) | 69.78 mW (clock 23.0, macros 12.7, leakage 0.017) | release_1.1, release_1.2, release_1.3 |
+| DRC, LVS | no violation | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | DRC 0, LVS clean, router markers 0 | release_1.1, release_1.2, release_1.3 (`make signoff` and `make signoff-r13` ran the kit's extra rules) |
+| antennas | no violation | 0 nets | 0 nets | 0 nets | 0 nets | release_1.1, release_1.2, release_1.3 |
+| routing layers | signals on Metal2 to Metal5, supply on TopMetal1, nothing on TopMetal2 | 0 um off those layers | 0 um off those layers | 0 um off those layers | 0 um off those layers | release_1.1, release_1.2, release_1.3 |
 
 The ECO's own targets, goals of `signoff/glasswort_fec_tei.toml` (run
 release_1.1):
@@ -110,8 +119,8 @@ judge, or that were found and left, each in the records named:
   detailed route in a new session, which must not be used again on a
   routed database (runs signoff_m7 and tei_route_trial); release 1.1's
   ECO stage has no electrical repair (sign-off's electrical check passed).
-- Fast-corner hold has 0.027 ns to spare in releases 1.0 and 1.1 and 0.022
-  ns in the derivative; the derivative's power, 69.21 mW, is 0.43 mW (0.6 %) under its
+- Fast-corner hold has 0.027 ns to spare in releases 1.0 and 1.1, 0.022
+  ns in the derivative and 0.044 ns in release 1.3; the derivative's power, 69.21 mW, is 0.43 mW (0.6 %) under its
   bound, and its dec_clk port skew at the slow corner is 0.209 ns against
   0.116 ns in release 1.1 (sign-off's limit 0.5 ns).
 - In the derivative, 11 pins in `u_survivor` stay over the flow's own 1.0
@@ -127,10 +136,23 @@ judge, or that were found and left, each in the records named:
   in release 1.0's `registers.v` and `output_stage.v` (counter bits,
   snapshot copies without reset). The bench is locked, so they are listed
   here and not tested; sign-off's own draw leaves one survivor in releases
-  1.1 and 1.2 (28, `u_apb_ready_sync.stage2` never reset, tb/README.rst).
+  1.1, 1.2 and 1.3 (28, `u_apb_ready_sync.stage2` never reset, tb/README.rst).
 - Release 1.0's views are of the func mode only with VDD and VSS as signal
   pins, which release 1.1's and the derivative's views correct
   (doc/integration.rst).
+- Releases 1.0, 1.1 and the compact derivative carry the five faults that
+  release 1.3 repairs (doc/design_review.rst, F1 to F5).
+- In release 1.3 a codeword that a trial corrects wrongly can still leave
+  without ts_error, as before; if its corrected byte 0 reads 0xB8, the group
+  position is also anchored wrongly, and up to seven packets after it can
+  leave with the wrong derandomizer state and no ts_error. After every lock
+  up to seven good packets leave with ts_error until the first taken
+  codeword with 0xB8.
+- Release 1.3's views keep the folder name `views_1.1` of release 1.1's
+  view script, which is shared. Its make rules (`flow/r13/r13.mk`) and
+  settings repeat parts of the derivative's, whose files are stamped inputs
+  of release 1.2. CI took 23 minutes 20 seconds with release 1.3's checks
+  and placement added, over its 20-minute aim, with a route stage beside it.
 
 ## Layout of the repository
 
@@ -141,10 +163,10 @@ judge, or that were found and left, each in the records named:
 | `model/` | the bit-exact Python model and the case generator |
 | `tests/cases/` | stimulus and expected output written by `model/make_cases.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages; `flow/compact/` holds the derivative's settings, floorplan check targets, make rules and stages (links to release 1.0's where a stage is the same) |
+| `flow/` | ORFS synthesis settings and our own OpenROAD stages; `flow/compact/` holds the derivative's settings, floorplan check targets, make rules and stages (links to release 1.0's where a stage is the same); `flow/r13/` holds release 1.3's settings, check targets and make rules, and links to release 1.0's and the derivative's stages |
 | `scripts/` | the project's own checks and helpers |
-| `eco/` | release 1.1: the patch to the frozen sources, the logic of the difference, the ECO's design file and make rules |
-| `signoff/` | the sign-off configurations of releases 1.0 and 1.1 and of the derivative, their locked limits and the feed points of each outline |
+| `eco/` | release 1.1: the patch to the frozen sources, the logic of the difference, the ECO's design file and make rules; release 1.3: its patch on release 1.1's patched sources and its design file |
+| `signoff/` | the sign-off configurations of releases 1.0, 1.1 and 1.3 and of the derivative, their locked limits and the feed points of each outline |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | the table of runs and a record of each |
 
@@ -173,17 +195,24 @@ make compact-trial  # trial global route of the derivative's placement, with con
 make compact-repair # the derivative through the repair on its routed database (build/compact/flow/repair.odb)
 make compact-checks # the own checks on the derivative, shift hold on every chain link among them
 make signoff-compact
+make r13-src        # release 1.1's patched sources with eco/r13.patch applied, in build/r13/src
+make r13-bench      # signoff run --only lock,design,bench on them
+make r13-place r13-check-floorplan   # release 1.3 through placement, and its floorplan check
+make r13-repair     # release 1.3 through the repair on its routed database (build/r13/flow/repair.odb)
+make r13-checks     # the own checks on release 1.3
+make signoff-r13
 ```
 
 The test command, which CI runs through `.ci/run`, is `make ci`: the sign-off
 checks lock, design, bench, coverage and mutants of release 1.0 and then of
 release 1.1 (on the patched copy of the sources, which the derivative
-shares), then release 1.0's flow and the derivative's through placement
-side by side, each with its floorplan check and `signoff run --early` on
-its placed database: 15 minutes 29 seconds in all from a clean checkout of
-ce8776f with an empty HOME on a 15-core machine (86 passed, 0 failed),
-while a route stage of 8 threads ran beside it; 14 minutes 31 seconds
-before the derivative, at 3af2231.
+shares), then those of release 1.3 beside the flows of release 1.0, the
+derivative and release 1.3 through placement, each with its floorplan check
+and `signoff run --early` on its placed database. From a clean clone of
+67a9fe9 with an empty HOME on a 15-core machine it took 23 minutes 20
+seconds (129 passed, 0 failed), over the 20-minute aim, while release 1.3's
+route stage ran beside it with 8 threads; 15 minutes 29 seconds before
+release 1.3, at ce8776f.
 
 `make signoff` runs, after placement, `stitch cts route fill final eco`,
 then `views` (GDS, abstract LEF, Liberty for the slow, typical and fast
@@ -240,6 +269,19 @@ release 1.1's, which `make signoff-tei` then ran alone in 44 minutes. In
 release runs of releases 1.1 and 1.2 did; a whole `make -j2 signoff` of the
 three configurations has not been run. The release runs took 19.0 (derivative), 18.2
 (release 1.0) and 15.0 minutes (release 1.1).
+For release 1.3, `make` copies release 1.1's patched sources to
+`build/r13/src` and applies `eco/r13.patch`, synthesizes them with release
+1.0's settings in `build/r13/synth` (redone only when the RTL's content
+changes, so a change of the bench, model or cases redoes no stage), and
+runs in `build/r13/flow` the derivative's stage list with release 1.0's
+outline and settings: `floorplan scan pdn gplace place stitch cts route
+fill final repair`, its GDS, `r13-views` (release 1.1's view script, into
+`views_1.1`), `r13-checks` (the derivative's set) and `signoff run` on
+`signoff/glasswort_fec_r13.toml`. In run release_1.3 the stages took 80
+minutes to the own checks, 50 of them in the route stage with CI beside it,
+and `make signoff-r13` then 40.5 minutes (own checks and sign-off). The
+release run took 19.8 minutes (SIGNOFF PASS, 30 passed, record 20 of 20). `make signoff` now builds four
+configurations; it has not been run whole.
 The flow's parasitics follow the kit's corners (capacitance 1.12
 and 0.88 times nominal at the slow and fast corners), so its timing reads as sign-off's.
 Stages are redone when an input's content changes, not its date. A stage's
