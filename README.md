@@ -151,8 +151,8 @@ judge, or that were found and left, each in the records named:
 - Release 1.3's views keep the folder name `views_1.1` of release 1.1's
   view script, which is shared. Its make rules (`flow/r13/r13.mk`) and
   settings repeat parts of the derivative's, whose files are stamped inputs
-  of release 1.2. CI took 23 minutes 20 seconds with release 1.3's checks
-  and placement added, over its 20-minute aim, with a route stage beside it.
+  of release 1.2. CI takes 21 minutes 15 seconds with release 1.3's checks
+  and placement added, over its 20-minute aim.
 
 ## Layout of the repository
 
@@ -186,7 +186,7 @@ make cases          # regenerate tests/cases from the model
 make bench          # signoff run --only lock,design,bench
 make place          # synthesis, floorplan, scan replacement, grid, placement
 make check-floorplan
-make signoff        # release 1.0, the ECO of release 1.1 and the compact derivative, each with its views, own checks and sign-off
+make signoff        # release 1.0, the ECO of release 1.1, the compact derivative and release 1.3, each with its views, own checks and sign-off
 make tei-src        # the frozen sources with eco/tei.patch applied, in build/tei/src
 make tei            # the ECO stage on release 1.0's database (build/tei/flow/tei.odb)
 make tei-views-check
@@ -209,10 +209,10 @@ release 1.1 (on the patched copy of the sources, which the derivative
 shares), then those of release 1.3 beside the flows of release 1.0, the
 derivative and release 1.3 through placement, each with its floorplan check
 and `signoff run --early` on its placed database. From a clean clone of
-67a9fe9 with an empty HOME on a 15-core machine it took 23 minutes 20
-seconds (129 passed, 0 failed), over the 20-minute aim, while release 1.3's
-route stage ran beside it with 8 threads; 15 minutes 29 seconds before
-release 1.3, at ce8776f.
+37004b1 with an empty HOME on a 15-core machine, with nothing beside it, it
+took 21 minutes 15 seconds (129 passed, 0 failed), over the 20-minute aim;
+23 minutes 20 seconds at 67a9fe9 with release 1.3's route stage beside it,
+and 15 minutes 29 seconds before release 1.3, at ce8776f.
 
 `make signoff` runs, after placement, `stitch cts route fill final eco`,
 then `views` (GDS, abstract LEF, Liberty for the slow, typical and fast
