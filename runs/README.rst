@@ -40,7 +40,7 @@ list; its figures are the flow's at the end of the repair stage, and its
 DRC count is the router's markers. release_1.3 is ``signoff run --release``
 of ``signoff/glasswort_fec_r13.toml`` after ``make signoff-r13`` in a clean
 clone of d48805d, on release 1.3's repaired database. lock_time_model is
-``scripts/lock_time.py`` on the model, with no row in the table: 1,000
+``scripts/lock_time.py`` on the model (record lock_time_model.rst), with no row in the table: 1,000
 random starts locked after 9.4 packets on average (12.6 % over 15, the
 worst 26), 100 starts just after a sync byte after 16.7 (the worst 27).
 
