@@ -151,8 +151,7 @@ judge, or that were found and left, each in the records named:
 - Release 1.3's views keep the folder name `views_1.1` of release 1.1's
   view script, which is shared. Its make rules (`flow/r13/r13.mk`) and
   settings repeat parts of the derivative's, whose files are stamped inputs
-  of release 1.2. CI takes 21 minutes 15 seconds with release 1.3's checks
-  and placement added, over its 20-minute aim.
+  of release 1.2.
 
 ## Layout of the repository
 
@@ -204,15 +203,15 @@ make signoff-r13
 ```
 
 The test command, which CI runs through `.ci/run`, is `make ci`: the sign-off
-checks lock, design, bench, coverage and mutants of release 1.0 and then of
+checks lock, design, bench, coverage and mutants of release 1.0 and of
 release 1.1 (on the patched copy of the sources, which the derivative
-shares), then those of release 1.3 beside the flows of release 1.0, the
-derivative and release 1.3 through placement, each with its floorplan check
-and `signoff run --early` on its placed database. From a clean clone of
-37004b1 with an empty HOME on a 15-core machine, with nothing beside it, it
-took 21 minutes 15 seconds (129 passed, 0 failed), over the 20-minute aim;
-23 minutes 20 seconds at 67a9fe9 with release 1.3's route stage beside it,
-and 15 minutes 29 seconds before release 1.3, at ce8776f.
+shares) side by side, then those of release 1.3 beside the flows of release
+1.0, the derivative and release 1.3 through placement, each with its
+floorplan check and `signoff run --early` on its placed database. From a
+clean clone of 69f4f50 with an empty HOME on a 15-core machine, with
+nothing beside it, it took 15 minutes 42 seconds (129 passed, 0 failed);
+21 minutes 15 seconds at 37004b1, which ran the first two one after the
+other.
 
 `make signoff` runs, after placement, `stitch cts route fill final eco`,
 then `views` (GDS, abstract LEF, Liberty for the slow, typical and fast
