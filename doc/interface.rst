@@ -107,7 +107,7 @@ the MPEG-2 transport packet header, which many receivers downstream read in
 place of ts_error. It is forced after correction and derandomization, so a
 byte 1 that already has bit 7 set leaves unchanged. Every other byte, ts_error
 itself, the counters and the interrupts are the same at either setting. With
-MARK_ERRORS at 0 every port behaves exactly as in release 1.0.
+MARK_ERRORS at 0 no byte is forced.
 
 At the reset value MAX_TRIALS 5 the fifth trial (16 erasures) leaves no
 redundancy and is always taken, so only packets whose group position is not
