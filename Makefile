@@ -2,7 +2,7 @@ SHELL  := bash
 PYTHON ?= python3
 CONFIG := signoff/glasswort_fec.toml
 
-.PHONY: all cases model-check bench ci-function ci-function-tei ci-function-r13 ci-flow ci-flow-compact ci-flow-r13 ci signoff signoff-1.0 clean
+.PHONY: all cases model-check bench ci-function ci-function-tei ci-function-r13 ci-function-r14 ci-flow ci-flow-compact ci-flow-r13 ci-flow-r14 ci signoff signoff-1.0 clean
 
 all: place
 
@@ -23,7 +23,9 @@ include flow/flow.mk
 -include flow/backend.mk
 include eco/eco.mk
 include flow/compact/compact.mk
+include flow/release.mk
 include flow/r13/r13.mk
+include flow/r14/r14.mk
 
 # CONTINUOUS INTEGRATION
 ci-function:
@@ -34,6 +36,9 @@ ci-function-tei: tei-src
 
 ci-function-r13: r13-src
 	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+ci-function-r14: r14-src
+	signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/r14_function
 
 ci-flow: place check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb
@@ -46,20 +51,25 @@ ci-flow-compact: compact-place compact-check-floorplan
 ci-flow-r13: r13-place r13-check-floorplan
 	signoff run $(R13_CONFIG) --early $(R13_FLOW)/place.odb --out build/signoff/r13_early
 
-ci: ci-function ci-function-tei ci-function-r13 ci-flow ci-flow-compact ci-flow-r13
+# Release 1.4 is placed by release 1.3's stages, so CI places release 1.4
+# and not both.
+ci-flow-r14: r14-place r14-check-floorplan
+	signoff run $(R14_CONFIG) --early $(R14_FLOW)/place.odb --out build/signoff/r14_early
+
+ci: ci-function ci-function-tei ci-function-r13 ci-function-r14 ci-flow ci-flow-compact ci-flow-r14
 
 # SIGN-OFF
 # From a clean checkout this rebuilds every stage of release 1.0 to the
 # final GDS, writes its hand-off views, runs the own checks and signs it
 # off, then does the same for the ECO of release 1.1 on that database, and
 # for the compact derivative of release 1.2 from release 1.1's reference
-# netlist, and for release 1.3 from its own patched sources in release
-# 1.0's outline; with make -j2 the branches of the derivative and release
-# 1.3 run beside release 1.0's.
+# netlist, and for releases 1.3 and 1.4 from their own patched sources in
+# release 1.0's outline; with make -j2 the branches of the derivative and
+# releases 1.3 and 1.4 run beside release 1.0's.
 # SIGNOFF_ARGS passes options such as --record or --release.
 SIGNOFF_ARGS ?= -j 6
 
-signoff: signoff-1.0 signoff-tei signoff-compact signoff-r13
+signoff: signoff-1.0 signoff-tei signoff-compact signoff-r13 signoff-r14
 
 signoff-1.0: $(FLOW_WORK)/$(SIGNOFF_VIEW).gds views backend-checks $(FLOW_WORK)/$(SIGNOFF_VIEW).png
 	signoff run $(CONFIG) -D view=$(SIGNOFF_VIEW) $(SIGNOFF_ARGS)

@@ -210,3 +210,20 @@ F5   dec_rst_n while a snapshot answer crosses to  medium   The held snapshot ha
      the reset is clearing (zeros, or a mix in              the reset. ``interface.rst`` states it.       skew
      silicon).
 ==== ============================================= ======== ============================================= ====================
+
+Fault repaired in release 1.4
+-----------------------------
+
+Release 1.4 repairs one fault of release 1.3, shown by a case at the ports
+with input that the documents allow. The case is in the patched copy of the
+sources (``eco/r14.patch``), and it fails on release 1.3's RTL.
+
+==== ============================================= ======== ============================================= ====================
+id   failing case                                  severity fix                                           covered by
+==== ============================================= ======== ============================================= ====================
+F6   One codeword that the fifth trial takes with  high     A group start counts only when a second       groups (case
+     0xB8 in a wrongly corrected byte 0 anchors             taken 0xB8 falls eight codewords after it,    group_miscorrection)
+     the group position, so the good packets after          and a byte 0 that disagrees with a known      and the model check
+     it, up to seven, leave derandomized from the           position clears it without moving it.         group miscorrection
+     wrong state and without ts_error.                      Packets leave with ts_error until then.
+==== ============================================= ======== ============================================= ====================

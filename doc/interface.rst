@@ -74,6 +74,16 @@ ts_error hold, except that a stop or dec_rst_n clears ts_valid.
 ts_ready may change in any cycle, and no byte is lost or repeated whatever its
 pattern. Packets leave in order, 188 bytes each, with ts_start on byte 0,
 which is always 0x47. ts_error is set on all 188 bytes of a packet or on none.
+
+ts_error is set on a packet that no trial took, and on every packet while the
+group position of its lock is not known (specification, Output). The
+position becomes known at the second taken codeword with 0xB8 in its
+corrected byte 0, eight packets after the first, so 8 to 15 packets leave
+with ts_error after every lock on a clean stream. While it is known, a taken
+codeword whose corrected byte 0 disagrees with it (any value but 0xB8 at
+group position 0, any value but 0x47 at positions 1 to 7) leaves with
+ts_error, and so do the packets after it up to the next 0xB8 at position 0,
+1 to 8 packets in all. UNCORRECTED counts every packet with ts_error.
 Bytes of a packet usually leave in consecutive cycles, but the receiver must
 accept gaps.
 
