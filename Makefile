@@ -28,17 +28,21 @@ include flow/r13/r13.mk
 include flow/r14/r14.mk
 
 # CONTINUOUS INTEGRATION
+# CI_NICE lowers the function checks' priority, so that the placements,
+# the longest chain, keep their cores when they run side by side.
+CI_NICE ?=
+
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(CI_NICE) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci-function-tei: tei-src
-	signoff run $(TEI_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(CI_NICE) signoff run $(TEI_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci-function-r13: r13-src
-	signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(CI_NICE) signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci-function-r14: r14-src
-	signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/r14_function
+	$(CI_NICE) signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/r14_function
 
 ci-flow: place check-floorplan
 	signoff run $(CONFIG) --early build/flow/place.odb
