@@ -1209,4 +1209,7 @@ sources, with the model, bench and cases. Release 1.4 is laid out anew from
 its own synthesis with release 1.3's settings and stages (``flow/r13``,
 through the make rules of ``flow/release.mk``), and
 ``signoff/glasswort_fec_r14.toml`` signs it off on release 1.1's locked
-limits.
+limits. In run release_1.4 it ended SIGNOFF PASS with setup at +0.614 ns,
+fast hold at +0.026 ns, 76,622 placed cells in 1,172,672 um2, 69.83 mW on
+the workload run and a static IR drop of 1.09 mV (0.091 %).
+``runs/release_1.4.rst`` has the rest.

@@ -39,7 +39,10 @@ r13_trial (marked *) ran release 1.3's stages on a working tree before
 list; its figures are the flow's at the end of the repair stage, and its
 DRC count is the router's markers. release_1.3 is ``signoff run --release``
 of ``signoff/glasswort_fec_r13.toml`` after ``make signoff-r13`` in a clean
-clone of d48805d, on release 1.3's repaired database. lock_time_model is
+clone of d48805d, on release 1.3's repaired database. release_1.4 is
+``signoff run --release`` of ``signoff/glasswort_fec_r14.toml`` after ``make
+signoff-r14`` in a clean clone of c65c94b, on release 1.4's repaired
+database. lock_time_model is
 ``scripts/lock_time.py`` on the model (record lock_time_model.rst), with no row in the table: 1,000
 random starts locked after 9.4 packets on average (12.6 % over 15, the
 worst 26), 100 starts just after a sync byte after 16.7 (the worst 27).
@@ -72,6 +75,7 @@ compact_m1            5e78ae8  ECO       +0.111   0       +0.022 n/a      0     
 release_1.2           5e78ae8  release   +0.111   0       +0.022 0        0     1,159,570
 r13_trial             67a9fe9* ECO       +0.403   0       +0.027 n/a      0     n/a
 release_1.3           d48805d  release   +0.277   0       +0.044 0        0     1,172,349
+release_1.4           c65c94b  release   +0.614   0       +0.026 0        0     1,172,672
 ===================== ======== ========= ======== ======= ====== ======== ===== ============
 
 Cell counts at synthesis (ORFS, slow corner, hierarchy kept):

@@ -53,6 +53,24 @@ glasswort_fec_r13,setup_slack_ns,0.277241
 glasswort_fec_r13,synth_cells,66593
 glasswort_fec_r13,timed_endpoints,34316
 glasswort_fec_r13,wire_length_um,3.53629e+06
+glasswort_fec_r14,bench_cycles,48163
+glasswort_fec_r14,bench_decoded_bits_per_cycle,1
+glasswort_fec_r14,bench_fifth_trial_codewords,1
+glasswort_fec_r14,bench_symbols_dropped,0
+glasswort_fec_r14,cell_area_um2,1.17267e+06
+glasswort_fec_r14,core_area_um2,3.2009e+06
+glasswort_fec_r14,die_area_um2,3.25608e+06
+glasswort_fec_r14,die_aspect_ratio,1.29803
+glasswort_fec_r14,excepted_endpoints,3894
+glasswort_fec_r14,exceptions,20
+glasswort_fec_r14,hold_slack_ns,0.026092
+glasswort_fec_r14,max_delays_ns,67.518
+glasswort_fec_r14,period_ns,7.518
+glasswort_fec_r14,power_mw,69.8282
+glasswort_fec_r14,setup_slack_ns,0.61406
+glasswort_fec_r14,synth_cells,66674
+glasswort_fec_r14,timed_endpoints,34322
+glasswort_fec_r14,wire_length_um,3.54411e+06
 glasswort_fec_tei,bench_cycles,48163
 glasswort_fec_tei,bench_decoded_bits_per_cycle,1
 glasswort_fec_tei,bench_fifth_trial_codewords,1
