@@ -2,7 +2,7 @@ SHELL  := bash
 PYTHON ?= python3
 CONFIG := signoff/glasswort_fec.toml
 
-.PHONY: all cases model-check bench ci-function ci-function-tei ci-function-r13 ci-function-r14 ci-flow ci-flow-compact ci-flow-r13 ci-flow-r14 ci signoff signoff-1.0 clean
+.PHONY: all cases model-check bench ci-function ci-function-tei ci-flow ci-flow-compact ci signoff signoff-1.0 clean
 
 all: place
 
@@ -16,7 +16,7 @@ model-check:
 
 # FUNCTION
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
 # FLOW
 include flow/flow.mk
@@ -29,37 +29,27 @@ include flow/r14/r14.mk
 
 # CONTINUOUS INTEGRATION
 # CI_NICE lowers the function checks' priority, so that the placements,
-# the longest chain, keep their cores when they run side by side.
+# the longest chain, keep their cores when they run side by side. Each run
+# has a folder of its own, since a run empties its folder. The targets of
+# releases 1.3 and 1.4 come from flow/release.mk.
 CI_NICE ?=
 
 ci-function:
-	$(CI_NICE) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	$(CI_NICE) signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 ci-function-tei: tei-src
-	$(CI_NICE) signoff run $(TEI_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-
-ci-function-r13: r13-src
-	$(CI_NICE) signoff run $(R13_CONFIG) --only lock,design,bench,coverage,mutants -j 8
-
-ci-function-r14: r14-src
-	$(CI_NICE) signoff run $(R14_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/r14_function
+	$(CI_NICE) signoff run $(TEI_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/tei_function
 
 ci-flow: place check-floorplan
-	signoff run $(CONFIG) --early build/flow/place.odb
+	signoff run $(CONFIG) --early build/flow/place.odb --out build/signoff/early
 
 # The derivative is placed beside release 1.0; its function checks are
 # release 1.1's, on the same patched sources (ci-function-tei).
 ci-flow-compact: compact-place compact-check-floorplan
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_FLOW)/place.odb --out build/signoff/compact_early
 
-ci-flow-r13: r13-place r13-check-floorplan
-	signoff run $(R13_CONFIG) --early $(R13_FLOW)/place.odb --out build/signoff/r13_early
-
 # Release 1.4 is placed by release 1.3's stages, so CI places release 1.4
 # and not both.
-ci-flow-r14: r14-place r14-check-floorplan
-	signoff run $(R14_CONFIG) --early $(R14_FLOW)/place.odb --out build/signoff/r14_early
-
 ci: ci-function ci-function-tei ci-function-r13 ci-function-r14 ci-flow ci-flow-compact ci-flow-r14
 
 # SIGN-OFF

@@ -22,7 +22,7 @@ $(TEI_SRC)/applied: $(call stamp,eco/tei.patch $(TEI_FROZEN))
 	touch $@
 
 tei-bench: $(TEI_SRC)/applied
-	signoff run $(TEI_CONFIG) --only lock,design,bench
+	signoff run $(TEI_CONFIG) --only lock,design,bench --out build/signoff/tei_bench
 
 # REFERENCE NETLIST
 # The patched RTL with release 1.0's synthesis settings, as the target of

@@ -7,8 +7,8 @@
 # and stage scripts in the folder: release 1.0's stages, and the compact
 # derivative's placement, repair and shift hold check. The targets are
 # NAME-src, NAME-bench, NAME-synth, NAME-place, NAME-check-floorplan,
-# NAME-trial, NAME-route, NAME-repair, NAME-gds, NAME-views, NAME-checks and
-# signoff-NAME; the variables PREFIX_SRC, PREFIX_FLOW, PREFIX_CONFIG and so
+# NAME-trial, NAME-route, NAME-repair, NAME-gds, NAME-views, NAME-checks,
+# signoff-NAME, ci-function-NAME and ci-flow-NAME; the variables PREFIX_SRC, PREFIX_FLOW, PREFIX_CONFIG and so
 # on. release_stages(PREFIX) then gives the stage rules.
 
 define release_rules
@@ -131,6 +131,14 @@ $$($(2)_FLOW)/repair.png: $$($(2)_FLOW)/repair.odb $$(call stamp,scripts/layout_
 # SIGN-OFF
 signoff-$(1): $$($(2)_SRC)/applied $$($(2)_SYNTH) $$($(2)_FLOW)/repair.gds $(1)-checks $$($(2)_FLOW)/repair.png
 	signoff run $$($(2)_CONFIG) $$(SIGNOFF_ARGS)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci-function-$(1) ci-flow-$(1)
+ci-function-$(1): $(1)-src
+	$$(CI_NICE) signoff run $$($(2)_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/$(1)_function
+
+ci-flow-$(1): $(1)-place $(1)-check-floorplan
+	signoff run $$($(2)_CONFIG) --early $$($(2)_FLOW)/place.odb --out build/signoff/$(1)_early
 endef
 
 # STAGES
