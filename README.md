@@ -233,8 +233,10 @@ placement, each with its floorplan check and `signoff run --early` on its
 placed database. Release 1.3's placement runs the same stages as release
 1.4's and is left out. `.ci/run` runs them in one `make -j7`, release 1.4's
 placement first and the function checks at a lower priority (`CI_NICE`).
-From a clean clone of 8416779 with an empty HOME on a 15-core machine, with
-nothing beside it, it took 16 minutes 26 seconds (134 passed, 0 failed);
+Each check writes its own folder under `build/signoff`. From a clean clone
+of 8fc071b with an empty HOME on a 15-core machine, with nothing beside it,
+it took 15 minutes 51 seconds (134 passed, 0 failed); 16 minutes 26
+seconds at 8416779;
 21 minutes 34 seconds at c65c94b, in two makes one after the other, and 20
 minutes 23 seconds at 96e72e4, in one make without the lower priority.
 
